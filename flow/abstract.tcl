@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 set corner $::env(CORNER)
-read_stage fec_phy 10_detail_route $corner
+read_stage fec_phy 12_route_check $corner
 read_spef build/fec_phy/final.spef
 
 # CONSTRAINTS FOR THE VIEW

@@ -152,10 +152,11 @@ if {[llength $partition_pins] > 0} {
   set partition_buffer [[ord::get_db] findMaster $clock_root_buffer]
   for {set count 0} {$count < $delay_buffers} {incr count} {
     set root_net [$root getNet]
+    # A net never takes its buffer's name: a Verilog netlist cannot hold both in one module.
     set buffer [odb::dbInst_create $block $partition_buffer core_clk_delay_$count]
     $buffer setLocation {*}[[$root getInst] getLocation]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block core_clk_delay_$count]
+    set net [odb::dbNet_create $block core_clk_delay_${count}_net]
     $net setSigType CLOCK
     foreach iterm [$root_net getITerms] {
       if {$iterm ne $root} {
@@ -186,7 +187,7 @@ if {[llength $partition_pins] > 0} {
         [expr {round($start_y + $fraction * ($pin_y - $start_y))}]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
-      set net [odb::dbNet_create $block ${name}_$stage]
+      set net [odb::dbNet_create $block ${name}_${stage}_net]
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
     }

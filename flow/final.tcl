@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 set level $::env(LEVEL)
-read_stage $level 10_detail_route {SS FF}
+read_stage $level 12_route_check {SS FF}
 
 # LAYOUT AND NETLIST
 # Written before extraction, which drops the router's patches from the database in memory.

@@ -116,11 +116,23 @@ build/%/9_global_route.odb: FORCE build/%/8_cts_repair.odb flow/global_route.tcl
 build/%/10_detail_route.odb: FORCE build/%/9_global_route.odb flow/detail_route.tcl $$(common_$$*)
 	$(call run_stage,$*,flow/detail_route.tcl,10_detail_route)
 
+# ECO
+# Setup, hold and electrical repair on extracted parasitics, with only the touched nets routed again.
+# A level without a miss keeps its routing.
+build/%/11_eco.odb: FORCE build/%/10_detail_route.odb flow/eco.tcl flow/extract.tcl $$(common_$$*)
+	$(call run_stage,$*,flow/eco.tcl,11_eco)
+
+# ROUTE CHECK
+# The router's checker afresh on the routed layout, as sign-off runs it, and the nets of every marker
+# routed again.
+build/%/12_route_check.odb: FORCE build/%/11_eco.odb flow/route_check.tcl $$(common_$$*)
+	$(call run_stage,$*,flow/route_check.tcl,12_route_check)
+
 # FINAL VIEWS
 # The routed layout as DEF, the netlist without physical cells, extracted parasitics and a report.
-build/%/final.def build/%/final.v build/%/final.spef: FORCE build/%/10_detail_route.odb flow/final.tcl \
+build/%/final.def build/%/final.v build/%/final.spef: FORCE build/%/12_route_check.odb flow/final.tcl \
                                                       $$(common_$$*)
-	$(call run_stage,$*,flow/final.tcl,11_final,,build/$*/final.def build/$*/final.v build/$*/final.spef)
+	$(call run_stage,$*,flow/final.tcl,13_final,,build/$*/final.def build/$*/final.v build/$*/final.spef)
 
 # GDS
 # The platform's layer map, with the kit's cell layouts merged in and, at the tile, the partition's
@@ -138,7 +150,7 @@ layouts_fec_tile := $(foreach flavour,$(flavours_fec_tile),$(PLATFORM_DIR)/gds/a
                     build/fec_phy/final.gds
 
 build/%/final.gds: FORCE build/%/final.def $$(lefs_$$*) $$(layouts_$$*) $(PLATFORM_DIR)/KLayout/asap7.lyt
-	@flow/stage.sh build/$*/stamps/12_gds build/$*/logs/12_gds.log "$@" "$(stage_inputs)" "GDS_ALLOW_EMPTY=fake.*" -- \
+	@flow/stage.sh build/$*/stamps/14_gds build/$*/logs/14_gds.log "$@" "$(stage_inputs)" "GDS_ALLOW_EMPTY=fake.*" -- \
 	  $(SUBMAKE) stream-$*
 
 .PHONY: stream-fec_phy stream-fec_tile
@@ -152,11 +164,11 @@ stream-fec_phy stream-fec_tile: stream-%:
 # PARTITION ABSTRACT
 # From the routed partition and its extracted parasitics, one corner in each session: with several
 # loaded, every view gets the slow clock-to-output.
-build/fec_phy/fec_phy.lef build/fec_phy/fec_phy_SS.lib &: FORCE build/fec_phy/10_detail_route.odb \
+build/fec_phy/fec_phy.lef build/fec_phy/fec_phy_SS.lib &: FORCE build/fec_phy/12_route_check.odb \
     build/fec_phy/final.spef flow/abstract.tcl $(common_fec_phy)
 	$(call run_stage,fec_phy,flow/abstract.tcl,abstract_SS,CORNER=SS,build/fec_phy/fec_phy.lef build/fec_phy/fec_phy_SS.lib)
 
-build/fec_phy/fec_phy_%.lib: FORCE build/fec_phy/10_detail_route.odb build/fec_phy/final.spef flow/abstract.tcl \
+build/fec_phy/fec_phy_%.lib: FORCE build/fec_phy/12_route_check.odb build/fec_phy/final.spef flow/abstract.tcl \
                              $(common_fec_phy)
 	$(call run_stage,fec_phy,flow/abstract.tcl,abstract_$*,CORNER=$*)
 
@@ -168,14 +180,14 @@ picture = $(call run_stage,$(1),flow/layout_image.tcl,images_$(3),QT_QPA_PLATFOR
 build/fec_phy/fec_phy_placed.png: FORCE build/fec_phy/6_detail_place.odb flow/layout_image.tcl
 	$(call picture,fec_phy,6_detail_place,placed)
 
-build/fec_phy/fec_phy_routed.png: FORCE build/fec_phy/10_detail_route.odb flow/layout_image.tcl
-	$(call picture,fec_phy,10_detail_route,routed)
+build/fec_phy/fec_phy_routed.png: FORCE build/fec_phy/12_route_check.odb flow/layout_image.tcl
+	$(call picture,fec_phy,12_route_check,routed)
 
 build/fec_tile/fec_tile_placed.png: FORCE build/fec_tile/6_detail_place.odb flow/layout_image.tcl
 	$(call picture,fec_tile,6_detail_place,placed)
 
-build/fec_tile/fec_tile_routed.png: FORCE build/fec_tile/10_detail_route.odb flow/layout_image.tcl
-	$(call picture,fec_tile,10_detail_route,routed)
+build/fec_tile/fec_tile_routed.png: FORCE build/fec_tile/12_route_check.odb flow/layout_image.tcl
+	$(call picture,fec_tile,12_route_check,routed)
 
 # SHORT NAMES
 levels := fec_phy fec_tile
@@ -187,7 +199,7 @@ $(addprefix global-place-,$(levels)): global-place-%: build/%/5_global_place.odb
 $(addprefix place-,$(levels)): place-%: build/%/6_detail_place.odb
 $(addprefix cts-,$(levels)): cts-%: build/%/8_cts_repair.odb
 $(addprefix global-route-,$(levels)): global-route-%: build/%/9_global_route.odb
-$(addprefix route-,$(levels)): route-%: build/%/10_detail_route.odb
+$(addprefix route-,$(levels)): route-%: build/%/12_route_check.odb
 $(addprefix gds-,$(levels)): gds-%: build/%/final.gds
 images-fec_phy: build/fec_phy/fec_phy_placed.png build/fec_phy/fec_phy_routed.png
 images-fec_tile: build/fec_tile/fec_tile_placed.png build/fec_tile/fec_tile_routed.png
@@ -196,9 +208,9 @@ abstract-fec_phy: build/fec_phy/fec_phy.lef build/fec_phy/fec_phy_SS.lib build/f
 layout: build/fec_phy/final.gds build/fec_tile/final.gds
 
 # TIMING REPORTS
-# Both modes at a chosen stage, by default the routed one with extracted parasitics.
-TIMING_STAGE ?= 10_detail_route
-timing_inputs = build/$(1)/$(TIMING_STAGE).odb $(if $(filter 10_%,$(TIMING_STAGE)),build/$(1)/final.spef)
+# Both modes at a chosen stage, by default the checked routed one with extracted parasitics.
+TIMING_STAGE ?= 12_route_check
+timing_inputs = build/$(1)/$(TIMING_STAGE).odb $(if $(filter 12_%,$(TIMING_STAGE)),build/$(1)/final.spef)
 timing-fec_phy timing-fec_tile: timing-%: $$(call timing_inputs,$$*) flow/timing.tcl
 	mkdir -p build/$*/logs
 	for mode in func shift; do \
@@ -231,8 +243,11 @@ ci-flow: build/fec_phy/5_global_place.odb
 	  | tee build/fec_phy/logs/ci_check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 # SIGN-OFF
-# Every level to GDS, then the partition's run ahead of the tile's, which needs its verdict.
+# Every level to GDS, then the partition's run ahead of the tile's, which needs its verdict, and our
+# own checks on both. A failing run stops the target; an open one, whose misses stand in
+# signoff/pending, lets it go on.
 .PHONY: signoff
 signoff: build/fec_phy/final.gds build/fec_tile/final.gds build/fec_phy/1_synth.v build/fec_tile/1_synth.v
 	$(SIGNOFF) run signoff/fec_phy.toml
 	$(SIGNOFF) run signoff/fec_tile.toml
+	$(SUBMAKE) own-checks

@@ -8,9 +8,15 @@ read_sdc constraints/${level}_func.sdc
 file mkdir build/$level/reports
 
 # ROUTING
-# The platform's quarter of every layer is held back for the detailed router. The router stops with
-# an error if the overflow does not clear, and its congestion report is left for the viewer.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The platform's quarter of every layer is held back for the detailed router, unless the level's
+# settings give their own shares. The router stops with an error if the overflow does not clear, and
+# its congestion report is left for the viewer.
+if {![info exists routing_adjustments]} {
+  set routing_adjustments [list $signal_layers 0.25]
+}
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 pin_access
 global_route -congestion_report_file build/$level/reports/congestion.rpt -verbose
 
@@ -31,6 +37,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Upsizing for setup left three buffers of the tile over the slew limit, so the electrical repair
+# runs once more.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair_timing.rpt

@@ -11,12 +11,12 @@ set stage_number [lindex [split $stage _] 0]
 if {$stage_number >= 7} {
   set ::clock_tree_built 1
 }
-if {$stage_number >= 10} {
+if {$stage_number >= 12} {
   foreach corner {SS FF} {
     read_spef -corner $corner build/$level/final.spef
   }
 }
-if {$stage_number < 10} {
+if {$stage_number < 12} {
   estimate_parasitics -placement
 }
 read_sdc constraints/${level}_${mode}.sdc

@@ -27,8 +27,8 @@ own_checks_fec_phy := clock_insertion hold_buffers vt_share floor_metrics scan_s
 own_checks_fec_tile := flat_timing clock_insertion offsets hold_buffers vt_share floor_metrics scan_shift
 # A level is checked once its routed database exists. Sign-off's own netlist and parasitics are
 # read where its run is newer than that database, and the flow's otherwise.
-own_routed = $(foreach level,$(own_levels),$(if $(wildcard build/$(level)/10_detail_route.odb),$(level)))
-own_signoff = $(shell test build/signoff/$(1)/layout/final.v -nt build/$(1)/10_detail_route.odb && echo yes)
+own_routed = $(foreach level,$(own_levels),$(if $(wildcard build/$(level)/12_route_check.odb),$(level)))
+own_signoff = $(shell test build/signoff/$(1)/layout/final.v -nt build/$(1)/12_route_check.odb && echo yes)
 own_netlist = $(if $(call own_signoff,$(1)),build/signoff/$(1)/layout/final.v,build/$(1)/final.v)
 own_spef = $(if $(call own_signoff,$(1)),build/signoff/$(1)/parasitics/$(2).spef,build/$(1)/final.spef)
 own_repair_logs = build/$(1)/logs/8_cts_repair.log build/$(1)/logs/9_global_route.log
@@ -88,15 +88,17 @@ own-fec_phy-clock_insertion:
 
 # LAYOUT
 $(addprefix own-,$(addsuffix -hold_buffers,$(own_levels))): own-%-hold_buffers:
-	$(call own_run,$*,hold_buffers,LEVEL=$* DATABASE=build/$*/10_detail_route.odb OUT=build/own/$* \
+	$(call own_run,$*,hold_buffers,LEVEL=$* DATABASE=build/$*/12_route_check.odb OUT=build/own/$* \
 	  LIMIT_PCT=$(own_hold_pct_$*) REPAIR_LOGS="$(call own_repair_logs,$*)" $(own_openroad) scripts/own/hold_buffers.tcl)
 
 $(addprefix own-,$(addsuffix -vt_share,$(own_levels))): own-%-vt_share:
-	$(call own_run,$*,vt_share,LEVEL=$* DATABASE=build/$*/10_detail_route.odb OUT=build/own/$* \
+	$(call own_run,$*,vt_share,LEVEL=$* DATABASE=build/$*/12_route_check.odb OUT=build/own/$* \
 	  LIMIT_PCT=$(own_slvt_pct) $(own_openroad) scripts/own/vt_share.tcl)
 
+# The plan's utilizations are starting figures, so they are judged on the placed database, before the
+# clock tree and timing repair add their cells. The channels are the same on every later database.
 $(addprefix own-,$(addsuffix -floor_metrics,$(own_levels))): own-%-floor_metrics:
-	$(call own_run,$*,floor_metrics,LEVEL=$* DATABASE=build/$*/10_detail_route.odb OUT=build/own/$* \
+	$(call own_run,$*,floor_metrics,LEVEL=$* DATABASE=build/$*/6_detail_place.odb OUT=build/own/$* \
 	  UTILIZATION_PCT=$(own_utilization_$*) UTILIZATION_BAND=$(own_utilization_band) CHANNEL_UM=$(own_channel_um) \
 	  $(own_openroad) scripts/own/floor_metrics.tcl)
 

@@ -13,7 +13,7 @@ reason = "scan flops are swapped in and the chains stitched by location after pl
 
 [files]
 synth = "build/fec_phy/1_synth.v"
-odb = "build/fec_phy/10_detail_route.odb"
+odb = "build/fec_phy/12_route_check.odb"
 gds = "build/fec_phy/final.gds"
 
 [[mode]]

@@ -38,6 +38,11 @@ set port_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# The SRAMs' obstructions fill M1 to M4, so east-west wires cross them on M6 alone. The first global
+# route overflowed by 461 there, all of it within 30 um of the engine and queue at the centre, mostly
+# on M4 and M6. M6 and M7 carry no pins to reach, so less of them is held back for the detailed router.
+set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
+
 # SCAN
 # The partitions' chains 0 to 63 run through their own scan ports. The top's flops form chains 64
 # to 82 on core_clk and chain 83 on mgmt_clk.

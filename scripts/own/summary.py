@@ -12,7 +12,7 @@ lines = []
 failed = 0
 for entry in arguments.levels:
     level, checks = entry.split("=")
-    database = pathlib.Path(f"build/{level}/10_detail_route.odb")
+    database = pathlib.Path(f"build/{level}/12_route_check.odb")
     for check in checks.split(","):
         result = pathlib.Path(f"build/own/{level}/{check}.result")
         if not database.is_file():

@@ -1,0 +1,166 @@
+source flow/libraries.tcl
+set level $::env(LEVEL)
+read_stage $level 10_detail_route {SS FF}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+file mkdir build/$level/reports
+
+# TIMING ON EXTRACTED WIRES
+# Global routing's estimate missed what the router built by up to 60 ps of setup on the tile's
+# queue, so the last repair reads the extracted parasitics, as sign-off does. Nets that repair
+# touches fall back to the placement estimate. The extraction runs in a session of its own (it
+# drops the router's patches from the database in memory), and each corner reads its SPEF: with
+# the extraction loaded directly, the fast corner had no wires and showed hold misses that sign-off
+# did not.
+proc read_extraction {stage name} {
+  global level
+  set spef build/$level/reports/$name.spef
+  exec env LEVEL=$level STAGE=$stage SPEF=$spef openroad -threads [ord::thread_count] -no_init \
+    -exit flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+read_extraction 10_detail_route eco_before
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+
+proc report_state {title} {
+  puts $title
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_state "BEFORE ECO"
+
+# Every instance's master and place, to find what the repair changes.
+proc cell_state {} {
+  global block
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set worst_setup [worst_slack -max]
+set worst_hold [worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses" \
+  $worst_setup $worst_hold $slew_misses $cap_misses]
+
+if {$worst_setup < 0 || $worst_hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
+  # REPAIR
+  # Fill goes first, so that new and resized cells find room, and comes back after legalization.
+  # The incremental global route starts ahead of the edits, so that it follows every net they touch.
+  set fill_masters [list]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fill_masters} {
+      lappend fill_masters $master
+    }
+  }
+  remove_fillers
+  set before [cell_state]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+  # Cells that stayed as they were are locked, so that legalization moves only new and resized ones.
+  set locked [list]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # The nets of every new, resized or moved cell lose their wires and are routed again.
+  set after [cell_state]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set removed 0
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      incr removed
+    }
+  }
+  puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
+    [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # ROUTING
+  # The router can stop on a pin that has lost its access point to a new neighbour (DRT-1231), on a
+  # net that the repair did not touch. The nets of that pin's cell then lose their wires too, and
+  # the router runs again, six times at most.
+  global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
+  # The router's messages go to a file as well, since its error names the pin only there.
+  set router_log build/$level/reports/eco_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeFileBegin $router_log
+    set failed [catch {detailed_route -output_drc build/$level/reports/route_drc_eco.rpt -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set file [open $router_log]
+    set text [read $file]
+    close $file
+    if {$attempt >= 6 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> cell_name pin]} {
+      error "ECO routing failed after $attempt attempts: $message"
+    }
+    set cell [$block findInst $cell_name]
+    if {$cell eq "NULL"} {
+      set cell [$block findInst [string map {\\ ""} $cell_name]]
+    }
+    if {$cell eq "NULL"} {
+      error "ECO routing: no cell $cell_name for the pin without access"
+    }
+    puts "ECO: $cell_name/$pin has no access point; its nets are routed again (attempt $attempt)"
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  # FILL
+  # The masters that the routing stage filled with, taken from the fill just removed.
+  filler_placement $fill_masters
+  check_placement -verbose
+  global_connect
+
+  write_db build/$level/11_eco.odb
+
+  # Timing on the new wires.
+  read_extraction 11_eco eco_after
+  report_state "AFTER ECO"
+} else {
+  puts "ECO: nothing to repair"
+  write_db build/$level/11_eco.odb
+}
