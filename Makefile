@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 LEVELS := fec_phy fec_tile
 
-.PHONY: all model model-check test-units bench mutants xcheck ci ci-early clean
+.PHONY: all model model-check test-units bench coverage mutants xcheck ci ci-early clean
 
 all: bench
 
@@ -30,6 +30,13 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
+# Line and branch coverage of the bench at both levels, each exclusion with its reason in the level's
+# configuration. In CI from RTL freeze on.
+coverage:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage --out build/signoff/$$level.coverage || exit 1; \
+	done
+
 mutants:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/$$level.mutants || exit 1; \
@@ -43,7 +50,7 @@ include flow/flow.mk
 include scripts/own.mk
 
 # CONTINUOUS INTEGRATION
-ci: model-check test-units xcheck bench mutants ci-flow ci-early
+ci: model-check test-units xcheck bench coverage mutants ci-flow ci-early
 
 # Early sign-off on the placed partition and on the top's synthesized netlist. CI does not route the
 # partition, so the top is synthesized here with fec_phy as a black box instead of its abstract.

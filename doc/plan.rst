@@ -754,8 +754,32 @@ top utilization                     13,460 / 25,628                             
 aspect ratio                        444.528 / 148.230                           3.00
 =================================== ========================================== ===============
 
-The partitions stand 2.16 um apart, well inside the 12 um channel limit. At RTL freeze this outline,
-rederived from the final placed areas, joins the limits as a goal on die_area_um2.
+The partitions stand 2.16 um apart, well inside the 12 um channel limit.
+
+Outline at RTL freeze
+---------------------
+
+At RTL freeze the outline is derived again from the placed cell areas of the frozen RTL (database
+6_detail_place of each level, measured by our floor_metrics script). The partition keeps its width,
+which the tile's columns fix, and takes the height that 58% gives, in whole rows of 0.27 um; the top
+takes the area that 52% gives for its cells and SRAMs.
+
+=================================== ========================================== ===============
+quantity                            derivation                                  value
+=================================== ========================================== ===============
+partition cell area                 placed, taps included                       2,944.5 um2
+partition core at 58%               2,944.5 / 0.58                              5,076.7 um2
+partition core                      52.704 x 96.39 um (357 rows)               5,080.1 um2
+partition outline                   53.568 x 97.47 um (same margins as now)     5,221 um2
+top cell area                       placed, taps included                       8,080.5 um2
+top area needed at 52%              (8,080.5 + 5,617.9) / 0.52                  26,343 um2
+die                                 8 x 5,221 + 26,343                          68,111 um2
+=================================== ========================================== ===============
+
+These are the bounds that join the limits as goals on die_area_um2: at most 5,221 um2 for fec_phy and
+68,111 um2 for fec_tile. The built outline is smaller: 53.568 x 94.23 um (5,047.7 um2, starting
+utilization 60.0%) and 444.528 x 148.23 um (65,892 um2, top starting utilization 53.7%), both inside
+the 2-point band of the targets.
 
 Utilization is measured by our own script: a partition's cell area over its core, and the top's cells and
 SRAMs over the die less the partitions.

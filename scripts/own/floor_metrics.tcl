@@ -3,7 +3,7 @@ set level $::env(LEVEL)
 set target $::env(UTILIZATION_PCT)
 set band $::env(UTILIZATION_BAND)
 set channel_limit $::env(CHANNEL_UM)
-set limit "utilization $target% within $band points"
+set limit "starting utilization $target% within $band points"
 if {$level eq "fec_tile"} {
   append limit ", channels at most $channel_limit um"
 }
@@ -50,7 +50,7 @@ own_run floor_metrics $limit {
   }
   set utilization [expr {100.0 * $used / $free}]
   set passed [expr {abs($utilization - $target) <= $band}]
-  set figure [format "utilization %.1f%%" $utilization]
+  set figure [format "starting utilization %.1f%%" $utilization]
 
   # CHANNELS
   # The gaps between neighbouring partitions along the row.
