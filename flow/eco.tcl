@@ -86,7 +86,7 @@ if {$worst_setup < 0 || $worst_hold < 0 || $slew_misses > 0 || $cap_misses > 0} 
   }
   check_placement -verbose
 
-  # The nets of every new, resized or moved cell lose their wires and are routed again.
+  # The cells that the repair added, resized or moved, and their nets, for the log.
   set after [cell_state]
   set touched [dict create]
   foreach inst [$block getInsts] {
@@ -106,17 +106,22 @@ if {$worst_setup < 0 || $worst_hold < 0 || $slew_misses > 0 || $cap_misses > 0} 
     }
   }
   puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
-    [dict size $touched] nets routed again"
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+    [dict size $touched] nets touched"
+  # Routing only those nets, with the rest kept, stopped on pins that had lost their access points to
+  # new neighbours (DRT-1231), and after one retry left 1,009 shorts and spacing markers that 64
+  # iterations did not clear. Every wire is therefore routed again along the updated guides.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
+  puts "ECO: every wire routed again, $rerouted nets"
 
   # ROUTING
-  # The router can stop on a pin that has lost its access point to a new neighbour (DRT-1231), on a
-  # net that the repair did not touch. The nets of that pin's cell then lose their wires too, and
-  # the router runs again, six times at most.
+  # Should the router still stop on a pin without an access point (DRT-1231), the nets of that pin's
+  # cell lose their wires too and the router runs again, six times at most.
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
   # The router's messages go to a file as well, since its error names the pin only there.
   set router_log build/$level/reports/eco_route.log
