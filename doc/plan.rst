@@ -777,7 +777,7 @@ die                                 8 x 5,221 + 26,343                          
 =================================== ========================================== ===============
 
 These are the bounds that join the limits as goals on die_area_um2: at most 5,221 um2 for fec_phy and
-68,111 um2 for fec_tile. The built outline is smaller: 53.568 x 94.23 um (5,047.7 um2, starting
+68,111 um2 for fec_tile. The built outline (run R2) is smaller: 53.568 x 94.23 um (5,047.7 um2, starting
 utilization 60.0%) and 444.528 x 148.23 um (65,892 um2, top starting utilization 53.7%), both inside
 the 2-point band of the targets.
 
@@ -909,3 +909,15 @@ function needs at 1.0625 GHz:
 
 The locked cell ceilings (40,000 for fec_phy and 36,000 for fec_tile) let the synthesized netlist hold 1.5
 times as many cells, so both levels are within them.
+
+RTL freeze
+==========
+
+RTL freeze is declared with the first full pass of both levels (run R2 in the run records). The frozen
+RTL is rtl/ as of commit 16a4ef8, unchanged since; the testbench is tb/ as of commit b359955. At the
+freeze the bench's coverage is 100% of lines and branches at both levels (fec_tile 852 lines and 320
+branches, three points excluded with their reasons in signoff/fec_tile.toml; fec_phy 361 lines), and
+``make coverage`` runs in CI.
+
+From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named
+in its commit message, and the levels are rebuilt from synthesis.

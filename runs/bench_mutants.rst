@@ -46,5 +46,6 @@ These mutants still survive. None was removed by changing the design.
 Not run
 -------
 
-Gate-level runs of the tile wait for its routed database. Coverage is not in CI until RTL freeze. Counter
-saturation (2^32 events) is excluded from coverage and not tested.
+Gate-level runs of the tile were first run in its whole sign-off run (run R2 in full_pass.rst): 24 of
+24 pass. Coverage is in CI since RTL freeze. Counter saturation (2^32 events) is excluded from coverage
+and not tested.

@@ -52,3 +52,25 @@ figure. Each run has its own record in this folder.
      - 0
      - 3,071 (63.4%)
      - route_phy_first.rst
+   * - R2
+     - a433f85
+     - fec_phy
+     - GDS, sign-off run (SIGNOFF PASS)
+     - +53.7
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 3,066 (60.0% placed)
+     - full_pass.rst
+   * - R2
+     - 40cd066
+     - fec_tile
+     - GDS, sign-off run (FAIL on pending items)
+     - -3.1
+     - -3.1
+     - +3.4 (FF)
+     - 0
+     - 0
+     - 8,576 (53.7% placed)
+     - full_pass.rst
