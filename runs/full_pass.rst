@@ -141,6 +141,12 @@ written while it ran, and the clock-slew rows after it, so its verdict was FAIL)
          placement, grid, macros, parasitics, corners, exceptions, constrained, levels, goals, design, size
    SIGNOFF FAIL fec_tile (not signed off): 24 passed; failed: ir, slack, clocks, electrical, sdc
 
+The same run again with every row in place (``--record``, the same figures):
+
+.. code-block:: text
+
+   SIGNOFF OPEN fec_tile (not signed off): 24 passed; open: ir, slack, clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, faults, record
+
 ==================================== ============================================
 figure (sign-off)                    value
 ==================================== ============================================

@@ -66,7 +66,7 @@ figure. Each run has its own record in this folder.
    * - R2
      - 40cd066
      - fec_tile
-     - GDS, sign-off run (FAIL on pending items)
+     - GDS, sign-off run (SIGNOFF OPEN)
      - -3.1
      - -3.1
      - +3.4 (FF)

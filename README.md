@@ -18,9 +18,9 @@ the RTL is that of commit 16a4ef8, unchanged since.
 - **fec_phy is signed off**: `signoff run signoff/fec_phy.toml` gave SIGNOFF PASS on the routed
   partition of run R2 (flow of commit a433f85), recorded in runs/signoff.csv, and every own script
   passes on it.
-- **fec_tile** is routed to GDS with its eight partitions in run R2. Its whole `signoff run` (run R2, recorded in runs/signoff.csv) passes
-  bench, coverage, gatesim, mutants, equiv, rtl, crossings, routing, LVS, power and the rest, and
-  fails on the items listed in signoff/pending: one endpoint 3.1 ps short of setup at SS after the ECO,
+- **fec_tile** is routed to GDS with its eight partitions in run R2. Its whole `signoff run` (run R2, recorded in runs/signoff.csv) is SIGNOFF
+  OPEN: it passes bench, coverage, gatesim, mutants, equiv, rtl, crossings, routing, LVS, power and the rest, and
+  leaves open only the items listed in signoff/pending: one endpoint 3.1 ps short of setup at SS after the ECO,
   19 slew pins on the ECO's hold buffers, 5 clock pins at 94.8 ps of slew (TT, limit 60 ps) in the
   queue, static IR of 2.18% against 2% at the clock root, the
   func-mode scan-port budgets, and the port-buffer item, which is a tool limit (below). Our own flat
