@@ -61,7 +61,7 @@ CI_SRAM_VIEWS = ADDITIONAL_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x
 $(CI_TILE)/1_synth.v: $(call sources,fec_tile) flow/fec_tile/config.mk constraints/fec_tile_func.sdc
 	rm -rf $(CI_TILE)/orfs
 	mkdir -p $(CI_TILE)
-	$(ORFS) DESIGN_CONFIG=flow/fec_tile/config.mk WORK_HOME=$(CURDIR)/$(CI_TILE)/orfs \
+	$(ORFS) DESIGN_CONFIG=flow/fec_tile/config.mk WORK_HOME=$(CURDIR)/$(CI_TILE)/orfs NUM_CORES=$(THREADS_fec_tile) \
 	  "DONT_USE_CELLS=$(DONT_USE)" SYNTH_BLACKBOXES=fec_phy $(CI_SRAM_VIEWS) \
 	  $(CURDIR)/$(CI_TILE)/orfs/results/asap7/fec_tile/base/1_2_yosys.v > $(CI_TILE)/synth.log 2>&1 \
 	  || { tail -30 $(CI_TILE)/synth.log; exit 1; }

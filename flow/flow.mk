@@ -3,10 +3,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
-THREADS ?= 4
 export FLOW_HOME
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
+# Thread counts are pinned by level, since the detailed router's result depends on them: the
+# partition's runs were made with 4 and the tile's with 8. THREADS=N on the command line sets both,
+# and then a run need not repeat a recorded one.
+THREADS_fec_phy ?= $(or $(THREADS),4)
+THREADS_fec_tile ?= $(or $(THREADS),8)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
 # A stage that runs a recipe of this file goes through this name, not MAKE: make -n runs every line
 # that names MAKE, and would then write the stage's stamp without building it.
@@ -29,12 +34,12 @@ FORCE:
 
 stage_inputs = $(filter-out FORCE,$^)
 
-# Each stage runs as: LEVEL=... openroad -threads 4 -exit SCRIPT, with its log in build/LEVEL/logs.
+# Each stage runs as: LEVEL=... openroad -threads N -exit SCRIPT, with its log in build/LEVEL/logs.
 # Arguments: level, script, stage name, environment settings, outputs besides the target.
 define run_stage
 	@flow/stage.sh build/$(1)/stamps/$(3) build/$(1)/logs/$(3).log "$@ $(5)" "$(stage_inputs)" \
 	  "$(strip $(4) LEVEL=$(1) DONT_USE_CELLS=$(DONT_USE))" -- \
-	  env $(4) LEVEL=$(1) DONT_USE_CELLS="$(DONT_USE)" $(OPENROAD) -threads $(THREADS) -no_init -exit $(2)
+	  env $(4) LEVEL=$(1) DONT_USE_CELLS="$(DONT_USE)" $(OPENROAD) -threads $(THREADS_$(1)) -no_init -exit $(2)
 endef
 
 # What every stage of a level reads besides its own script and database. The tile reads the
@@ -70,7 +75,7 @@ build/%/1_synth.v: FORCE $$(call sources,$$*) flow/%/config.mk constraints/%_fun
 .PHONY: synthesize-fec_phy synthesize-fec_tile
 synthesize-fec_phy synthesize-fec_tile: synthesize-%:
 	rm -rf build/$*/orfs/results build/$*/orfs/objects
-	$(ORFS) DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=$(CURDIR)/build/$*/orfs \
+	$(ORFS) DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=$(CURDIR)/build/$*/orfs NUM_CORES=$(THREADS_$*) \
 	  "DONT_USE_CELLS=$(DONT_USE)" \
 	  $(CURDIR)/build/$*/orfs/results/asap7/$*/base/1_2_yosys.v
 	cp build/$*/orfs/results/asap7/$*/base/1_2_yosys.v build/$*/1_synth.v
@@ -270,7 +275,7 @@ timing-fec_phy timing-fec_tile: timing-%: $$(call timing_inputs,$$*) flow/timing
 	mkdir -p build/$*/logs
 	for mode in func shift; do \
 	  MODE=$$mode STAGE=$(TIMING_STAGE) LEVEL=$* DONT_USE_CELLS="$(DONT_USE)" \
-	    $(OPENROAD) -threads $(THREADS) -no_init -exit flow/timing.tcl 2>&1 | tee build/$*/logs/timing_$${mode}.log; \
+	    $(OPENROAD) -threads $(THREADS_$*) -no_init -exit flow/timing.tcl 2>&1 | tee build/$*/logs/timing_$${mode}.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
@@ -287,7 +292,7 @@ check-floorplan: build/fec_phy/6_detail_place.odb build/fec_tile/6_detail_place.
 ci-flow: build/fec_phy/5_global_place.odb
 	for mode in func shift; do \
 	  STAGE=5_global_place MODE=$$mode LEVEL=fec_phy DONT_USE_CELLS="$(DONT_USE)" \
-	    $(OPENROAD) -threads $(THREADS) -no_init -exit flow/ci_checks.tcl 2>&1 | tee build/fec_phy/logs/ci_$${mode}.log; \
+	    $(OPENROAD) -threads $(THREADS_fec_phy) -no_init -exit flow/ci_checks.tcl 2>&1 | tee build/fec_phy/logs/ci_$${mode}.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 	DATABASE=build/fec_phy/5_global_place.odb LEVEL=fec_phy $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 \
