@@ -113,6 +113,49 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
       dict set touched $name [$block findNet $name]
     }
   }
+  # Cells beside a new or moved cell (two sites apart or less, in its row and the rows above and
+  # below) keep their place, but the router computes their pins' access again with the new
+  # neighbour, and a wire that ends on an access point no longer offered stops it (DRT-1231, on the
+  # tile's scan pins beside the ECO's hold buffers, each time after a whole pass over the die).
+  # Their nets are routed again too, the clock nets aside, which keep the tree's wires.
+  # The tile only: the partition's ECO (R3) routed without it, and its signed-off layout stays as
+  # built. (A setting in the level's settings file would rebuild every stage of both levels.)
+  if {$level eq "fec_tile"} {
+    set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
+    set by_row [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE"} continue
+      set box [$inst getBBox]
+      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set neighbours [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set entries [list]
+      foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+        if {[dict exists $by_row $y]} {
+          lappend entries {*}[dict get $by_row $y]
+        }
+      }
+      foreach entry $entries {
+        lassign $entry xmin xmax other
+        if {$xmax < $x0 || $xmin > $x1 || [dict exists $neighbours [$other getName]]} continue
+        dict set neighbours [$other getName] 1
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+    }
+    puts "ECO: [dict size $neighbours] cells stand beside a new or moved cell"
+  }
   set removed 0
   dict for {name state} $before {
     if {![dict exists $after $name]} {
@@ -145,21 +188,25 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
     set file [open $router_log]
     set text [read $file]
     close $file
-    if {$attempt >= 6 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $text -> cell_name pin]} {
+    # Every pin that the router names, since one run can name several.
+    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $text]
+    if {$attempt >= 6 || [llength $pins] == 0} {
       error "ECO routing failed after $attempt attempts: $message"
     }
-    set cell [$block findInst $cell_name]
-    if {$cell eq "NULL"} {
-      set cell [$block findInst [string map {\\ ""} $cell_name]]
-    }
-    if {$cell eq "NULL"} {
-      error "ECO routing: no cell $cell_name for the pin without access"
-    }
-    puts "ECO: $cell_name/$pin has no access point; its nets are routed again (attempt $attempt)"
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach {all cell_name pin} $pins {
+      set cell [$block findInst $cell_name]
+      if {$cell eq "NULL"} {
+        set cell [$block findInst [string map {\\ ""} $cell_name]]
+      }
+      if {$cell eq "NULL"} {
+        error "ECO routing: no cell $cell_name for the pin without access"
+      }
+      puts "ECO: $cell_name/$pin has no access point; its nets are routed again (attempt $attempt)"
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
   }
