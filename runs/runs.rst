@@ -118,3 +118,14 @@ figure. Each run has its own record in this folder.
      - 0 router markers
      - not measured
      - closure_r3.rst
+   * - R3b (ECO, sign-off)
+     - 4a55f6a
+     - fec_tile
+     - ECO, route check, GDS, ``signoff run`` (SIGNOFF FAIL: slew only)
+     - +10.0 (sign-off)
+     - 0
+     - +13.8 (FF, sign-off)
+     - 0
+     - DRC deck 0 (the ECO's router: 2,274 markers of its own)
+     - 9,034.1
+     - closure_r4.rst

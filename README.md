@@ -18,19 +18,15 @@ that of commit 16a4ef8, unchanged since.
 - **fec_phy is signed off**: `signoff run signoff/fec_phy.toml --record` gave SIGNOFF PASS on the routed
   partition of run R3 (flow of commit 24d425f), recorded in runs/signoff.csv, and every own script
   passes on it (runs/closure_r3.rst).
-- **fec_tile** was rebuilt in run R3 with the fixes of each class of run R2's misses: the partition's
-  budgets and views, port buffers of the tile's own in rows under the partitions, scan budgets in both
-  modes, the SRAM clock gates and partition feeds of the clock tree, the root's delay buffers apart, a
-  wide rule on the clock trunks, and an ECO that reroutes only what it changed. R3 reached global route
-  with +17.7 ps of setup and +14.4 ps of hold after repair and no overflow, but its detailed routing did
-  not converge with double width on the clock trunks (runs/closure_r3.rst). Run R3b builds the tile
-  again from its clock tree with double spacing alone: +13.9 ps and +12.6 ps after repair at global
-  route, a detailed route with 0 markers, and -15.6 ps of setup and -4.3 ps of hold on its extracted
-  wires before the ECO (R2: -41.8 and -0.6 ps). Its ECO was running when this was written. The tile's
-  last whole sign-off is therefore still that of run R2: SIGNOFF OPEN, with the misses listed in
-  signoff/pending.
+- **fec_tile is not signed off.** Run R3b (flow of commit 4a55f6a) routed the tile with the fixes of
+  each class of run R2's misses and took it through its ECO, route check, GDS and `signoff run
+  signoff/fec_tile.toml --record`: SIGNOFF FAIL with 25 checks passed and slew as the only miss. Setup
+  +10.0 ps at SS, hold +13.8 ps at FF, static IR 1.37%, every port with a buffer of the tile's own, DRC
+  and LVS clean, and the gate-level bench 24 of 24. Slew is over 320 ps on 49 pins at SS (35 at FF,
+  24 at TT), and the clock slew at TT is 80.9 ps on 4 queue flops against 60 ps; these stay in
+  signoff/pending with their cause (runs/closure_r4.rst).
 
-![fec_tile routed in run R2: eight partitions on the south edge, 24 SRAMs and the top's logic above them](doc/images/fec_tile_routed_small.png)
+![fec_tile routed in run R3b, after its ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them](doc/images/fec_tile_routed_small.png)
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -54,16 +50,20 @@ that of commit 16a4ef8, unchanged since.
 | starting utilization, fec_phy / fec_tile | 58% / 52%, 2 points | 60.0% (R3) / 53.7% (R2) | own floor_metrics |
 | channels between partitions | at most 12 um | 2.16 um | own floor_metrics, R2 |
 | SLVT share of cells, fec_phy | at most 32% | 0% | own vt_share, R3 |
-| routed setup slack at SS / hold at FF, fec_tile (its views of fec_phy) | at least 0 | -3.1 ps (1 endpoint) / +3.4 ps | signoff, R2, 40cd066 |
+| routed setup slack at SS / hold at FF, fec_tile (its views of fec_phy) | at least 0 | +10.0 ps / +13.8 ps | signoff, R3b, 4a55f6a |
+| slew at every pin, fec_tile | 320 ps | 49 pins over at SS, worst 426.7 ps (fails; 24 at TT, 35 at FF) | signoff, R3b, 4a55f6a |
+| clock slew at TT, fec_tile | 60 ps | 80.9 ps on 4 of 8,986 pins (fails) | signoff, R3b, 4a55f6a |
+| a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R3b, 4a55f6a |
+| gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24, bursts as on the RTL | signoff gatesim, R3b |
 | flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | -55.3 ps / -9.0 ps | own flat_timing, R2 |
 | core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 455.7 ps / 107.9 ps | own clock_insertion, R2 |
 | rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 127.8 / 11.3 ps, 119.9 / 4.8 ps | own clock_insertion, R2 |
 | scheduled offsets | within 120 ps | none scheduled | own offsets, R2 |
 | hold-buffer area, fec_tile top | at most 10% | 2.14% | own hold_buffers, R2 |
 | SLVT share of cells, fec_tile top | at most 32% | 0.3% | own vt_share, R2 |
-| static IR drop, fec_tile | 2% | 2.18% VDD (fails) | signoff, R2, 40cd066 |
-| power on the workload, whole tile (TT) | none | 168.7 mW (estimate: typical-only SRAM model) | signoff, R2, 40cd066 |
-| die area, fec_tile | at most 68,111 um2 | 65,892 um2 (R2), 67,572 um2 (R3 outline) | signoff, R2; floorplan, R3 |
+| static IR drop, fec_tile | 2% | 1.37% VDD, 1.29% VSS | signoff, R3b, 4a55f6a |
+| power on the workload, whole tile (TT) | none | 168.5 mW (estimate: typical-only SRAM model) | signoff, R3b, 4a55f6a |
+| die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R3b, 4a55f6a |
 | scan shift through every chain, tile with partitions | all chains | 84 of 84 chains, 36,234 flops | own scan_shift, R2 |
 
 Cell counts at synthesis: fec_phy 20,296 (20,000 planned), the tile's top 52,496 (18,000 planned; the
@@ -112,27 +112,28 @@ for chip integration are in doc/integration.rst.
 ## Release
 
 No release is named yet. Release 1.0 waits for one `make signoff` and `make views` from a clean
-checkout with the tile routed, and is then named here with its commit.
+checkout that runs to its end with the tile routed, and is then named here with its commit. The
+tile's misses are listed under Open items.
 
 ## Open items
 
-signoff/pending lists every failing sign-off item with its figure, as of run R2 at the tile. In short:
+signoff/pending lists every failing sign-off item with its figure, as of run R3b at the tile
+(runs/closure_r4.rst). In short:
 
-- fec_tile is routed with the R3 fixes (run R3b, 0 markers) but not yet through its ECO, route check,
-  GDS and sign-off (runs/closure_r3.rst).
-  Each of R2's tile misses below therefore stands, with its R3 fix not yet judged after routing.
-- fec_tile after R2's ECO: one setup endpoint (-3.1 ps) and 19 slew pins on hold buffers that
-  legalization moved far from their loads. The ECO now lets legalization move neighbours and reroutes
-  only what it changed.
-- Flat timing across the levels (R2): the register port's enables reached the west partitions 55 ps
-  late through a delay cell ahead of the partition's port buffer, and the tile's scan inputs missed hold
-  by 9 ps. The partition's budgets, repair and views are changed for both (doc/plan.rst, section
-  Partition budgets).
-- core_clk skew at the tile: 107.9 ps in R2 (limit 100). R3's tree raises the SRAM gates and gives the
-  partition feeds extra stages (feeds at 206 to 228 ps against 214 ps at the tree stage).
-- Static IR at the tile: 2.18% in R2 against 2% at the clock root's delay buffers, now 15 um apart.
-- Clock slew at the tile: 94.8 ps at TT in R2 on 5 queue flops (limit 60 ps).
-- Port buffers: the tile now has its own port buffer on each of the 784 ports wired to a partition
-  (R3 placement). The 'tool:' row stays until a routed tile's sign-off run shows the item passing.
+- Slew at the tile: 49 pins over 320 ps at SS (worst 426.7 ps at g_column[3].u_patch/_0816_/A), 24 at
+  TT and 35 at FF, on long nets of the transmit path and the patch logic. The ECO's repair_design judged
+  nets by wire-load models (EST-0027) instead of the routed wires; the next ECO round gives it the
+  global routes' parasitics. Not run yet.
+- Clock slew at the tile: 80.9 ps at TT on 4 queue flops (limit 60 ps; R2: 94.8 ps on 5). Its cause is
+  not read yet.
+- The ECO's router ended at 2,274 markers of its own count (sign-off's DRC deck passed the GDS with 0),
+  and it stopped twice on pins without an access point before it went through; each stop cost a pass
+  over the whole die (runs/closure_r4.rst).
+- Flat timing, clock insertion and skew at every sink, offsets, hold buffers and scan shift on R3b:
+  see the table; figures marked R2 there are not yet measured on R3b.
+- No clean-checkout `make signoff` has run to its end: one from commit 2aebb31 repeated the partition
+  byte for byte and the tile through global route, and was stopped before the tile's detailed route
+  for memory. The tile's detailed placement mirrored one cell differently from identical inputs, so
+  a rebuild of the tile does not repeat R3b exactly.
 - Mutant survivors (tile 108, partition 13, 23, 92, 94, 103 and 108), each with its reason in
   runs/bench_mutants.rst. Tile 28 is caught since 8937aee.
