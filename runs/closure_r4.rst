@@ -137,3 +137,39 @@ A run with the partitions' routed netlists in place of their RTL was not made.
 
 The layout of the tile after its ECO is runs/images/fec_tile_final_r3b.png (and, smaller, in the
 README).
+
+Our own scripts on R3b
+----------------------
+
+``make own-fec_tile`` on the routed tile of R3b with the partition of R3 (sign-off's netlists and SPEF of
+both levels):
+
+.. code-block:: text
+
+   PASS flat_timing: worst setup 6.7 ps (func SS, TNS 0.0), worst hold 5.5 ps (func FF, TNS 0.0)
+   PASS clock_insertion: core_clk insertion 444.4 skew 99.0 ps, rx_clk* insertion 129.4 skew 11.5 ps, tx_clk* insertion 127.2 skew 40.7 ps
+   PASS offsets: no offset scheduled (36215 sinks checked)
+   FAIL hold_buffers: cannot run: 3996 cells named hold*, but the flow's logs report 3931 hold buffers inserted
+   PASS vt_share: SLVT 0.4% (230 of 64770 cells)
+   PASS floor_metrics: starting utilization 50.9%, widest channel 2.160 um
+   PASS scan_shift: 84 of 84 chains shift through (36234 flops, longest 470)
+   PASS port_buffers: 3346 of 3346 connected ports buffered: 3330 by their own buffer, 16 by the partition's buffer behind the pin they are wired to
+
+Flat timing, which R2 missed by 55.3 ps of setup and 9.0 ps of hold, passes, and so does core_clk's skew
+at every sink (R2: 107.9 ps). The hold-buffer script refuses to run, because the cells named hold* in
+the database outnumber the hold buffers that the repair stages' logs report. Counted in the stage
+databases: 3,539 after the tree's repair (its log: 3,376), 3,799 after global route (log: 348 more),
+3,996 after the ECO (log: 207 more). The cause of the first gap is not read, and the script stays
+failing (listed in signoff/pending).
+
+Since sign-off's port_buffers item now passes at the tile, our own port_buffers script, which stood in
+for it, is retired with this record; the run above is its last.
+
+``make views`` then built all 22 view files of both levels.
+
+What was not run
+----------------
+
+- A second ECO round for the slew misses, and any reading of the clock-slew pins.
+- A ``make signoff`` from a clean checkout to its end (stopped at the tile's global route, above).
+- A gate-level burst run with the partitions' routed netlists in place of their RTL.

@@ -24,7 +24,7 @@ own_channel_um := 12
 # INPUTS
 own_levels := fec_phy fec_tile
 own_checks_fec_phy := clock_insertion hold_buffers vt_share floor_metrics scan_shift
-own_checks_fec_tile := flat_timing clock_insertion offsets hold_buffers vt_share floor_metrics scan_shift port_buffers
+own_checks_fec_tile := flat_timing clock_insertion offsets hold_buffers vt_share floor_metrics scan_shift
 # A level is checked once its routed database exists. Sign-off's own netlist and parasitics are
 # read where its run is newer than that database, and the flow's otherwise.
 own_routed = $(foreach level,$(own_levels),$(if $(wildcard build/$(level)/12_route_check.odb),$(level)))
@@ -101,12 +101,6 @@ $(addprefix own-,$(addsuffix -floor_metrics,$(own_levels))): own-%-floor_metrics
 	$(call own_run,$*,floor_metrics,LEVEL=$* DATABASE=build/$*/6_detail_place.odb OUT=build/own/$* \
 	  UTILIZATION_PCT=$(own_utilization_$*) UTILIZATION_BAND=$(own_utilization_band) CHANNEL_UM=$(own_channel_um) \
 	  $(own_openroad) scripts/own/floor_metrics.tcl)
-
-# PORT BUFFERS
-# Stands in for sign-off's port_buffers item at the tile, which takes a partition's pin for logic.
-own-fec_tile-port_buffers:
-	$(call own_run,fec_tile,port_buffers,$(own_python) scripts/own/port_buffers.py \
-	  --tile-netlist $(call own_netlist,fec_tile) --phy-netlist $(call own_netlist,fec_phy) --out build/own/fec_tile)
 
 # SCAN
 own-fec_phy-scan_shift:

@@ -47,20 +47,20 @@ that of commit 16a4ef8, unchanged since.
 | rx_clk, tx_clk insertion / skew, fec_phy | 350 ps / 80 ps | 127.1 / 11.8 ps, 124.5 / 40.7 ps | own clock_insertion, R3 |
 | hold-buffer area, fec_phy | at most 8% | 1.14% | own hold_buffers, R3 |
 | scan shift through every chain, fec_phy | all chains | 8 of 8 | own scan_shift, R3 |
-| starting utilization, fec_phy / fec_tile | 58% / 52%, 2 points | 60.0% (R3) / 53.7% (R2) | own floor_metrics |
-| channels between partitions | at most 12 um | 2.16 um | own floor_metrics, R2 |
+| starting utilization, fec_phy / fec_tile | 58% / 52%, 2 points | 60.0% (R3) / 50.9% (R3b) | own floor_metrics |
+| channels between partitions | at most 12 um | 2.16 um | own floor_metrics, R3b |
 | SLVT share of cells, fec_phy | at most 32% | 0% | own vt_share, R3 |
 | routed setup slack at SS / hold at FF, fec_tile (its views of fec_phy) | at least 0 | +10.0 ps / +13.8 ps | signoff, R3b, 4a55f6a |
 | slew at every pin, fec_tile | 320 ps | 49 pins over at SS, worst 426.7 ps (fails; 24 at TT, 35 at FF) | signoff, R3b, 4a55f6a |
 | clock slew at TT, fec_tile | 60 ps | 80.9 ps on 4 of 8,986 pins (fails) | signoff, R3b, 4a55f6a |
 | a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R3b, 4a55f6a |
 | gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24, bursts as on the RTL | signoff gatesim, R3b |
-| flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | -55.3 ps / -9.0 ps | own flat_timing, R2 |
-| core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 455.7 ps / 107.9 ps | own clock_insertion, R2 |
-| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 127.8 / 11.3 ps, 119.9 / 4.8 ps | own clock_insertion, R2 |
-| scheduled offsets | within 120 ps | none scheduled | own offsets, R2 |
-| hold-buffer area, fec_tile top | at most 10% | 2.14% | own hold_buffers, R2 |
-| SLVT share of cells, fec_tile top | at most 32% | 0.3% | own vt_share, R2 |
+| flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | +6.7 ps / +5.5 ps | own flat_timing, R3b |
+| core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 444.4 ps / 99.0 ps | own clock_insertion, R3b |
+| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.4 / 11.5 ps, 127.2 / 40.7 ps | own clock_insertion, R3b |
+| scheduled offsets | within 120 ps | none scheduled (36,215 sinks checked) | own offsets, R3b |
+| hold-buffer area, fec_tile top | at most 10% | cannot run on R3b (fails): 3,996 cells named hold*, the logs report 3,931; R2: 2.14% | own hold_buffers, R3b |
+| SLVT share of cells, fec_tile top | at most 32% | 0.4% | own vt_share, R3b |
 | static IR drop, fec_tile | 2% | 1.37% VDD, 1.29% VSS | signoff, R3b, 4a55f6a |
 | power on the workload, whole tile (TT) | none | 168.5 mW (estimate: typical-only SRAM model) | signoff, R3b, 4a55f6a |
 | die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R3b, 4a55f6a |
@@ -105,9 +105,9 @@ Other targets:
 from the checked routed databases: GDS, LEF, Liberty at SS, TT and FF (one corner a session, from the
 SDC without set_driving_cell), the netlist, SPEF for each corner (the kit has one set of extraction
 rules, so the three files hold one extraction), and the SDC of both modes as the timer resolved it.
-Nothing generated is committed. A view that cannot be written fails the target. In run R3 the
-partition's views were built (`make views-fec_phy`). The tile's need its routed database. The notes
-for chip integration are in doc/integration.rst.
+Nothing generated is committed. A view that cannot be written fails the target. `make views` built
+all 22 files from the partition of run R3 and the tile of run R3b (the tile is not signed off). The
+notes for chip integration are in doc/integration.rst.
 
 ## Release
 
@@ -129,8 +129,9 @@ signoff/pending lists every failing sign-off item with its figure, as of run R3b
 - The ECO's router ended at 2,274 markers of its own count (sign-off's DRC deck passed the GDS with 0),
   and it stopped twice on pins without an access point before it went through; each stop cost a pass
   over the whole die (runs/closure_r4.rst).
-- Flat timing, clock insertion and skew at every sink, offsets, hold buffers and scan shift on R3b:
-  see the table; figures marked R2 there are not yet measured on R3b.
+- Our own hold-buffer script cannot run on R3b: it finds 3,996 cells named hold*, more than the 3,931
+  that the repair stages' logs report (after the tree's repair alone, 3,539 in the database against
+  3,376 in its log). The cause is not read; the script stays failing and listed in signoff/pending.
 - No clean-checkout `make signoff` has run to its end: one from commit 2aebb31 repeated the partition
   byte for byte and the tile through global route, and was stopped before the tile's detailed route
   for memory. The tile's detailed placement mirrored one cell differently from identical inputs, so
