@@ -112,7 +112,7 @@ the global routes, so the long nets of the transmit path (100 to 112 pins) and t
 link_rx_data registers kept their slew. The FF corner misses as well, which shows that the wires' RC,
 not the cells, sets these slews. The next ECO round is to give ``repair_design`` the global routes'
 parasitics (``estimate_parasitics -global_routing`` after ``global_route -start_incremental``) and to read
-the worst nets' drivers and port nets; it was not run in this session.
+the worst nets' drivers and port nets; it has not been run.
 
 Burst runs on the netlists
 --------------------------
@@ -173,3 +173,8 @@ What was not run
 - A second ECO round for the slew misses, and any reading of the clock-slew pins.
 - A ``make signoff`` from a clean checkout to its end (stopped at the tile's global route, above).
 - A gate-level burst run with the partitions' routed netlists in place of their RTL.
+
+With signoff/pending rewritten, ``signoff run signoff/fec_tile.toml --only electrical,slack,ir,clocks``
+on R3b gave slack and IR PASS and electrical and clocks OPEN (every miss under its row): SIGNOFF PARTIAL,
+as ``--only`` gives. ``.ci/run`` passed from a clean clone of commit 61602ab with an empty HOME in 16
+minutes.
