@@ -118,6 +118,28 @@ figure. Each run has its own record in this folder.
      - 0 router markers
      - not measured
      - closure_r3.rst
+   * - R3b (first ECO)
+     - b76beee
+     - fec_tile
+     - ECO stopped by hand after its router failed twice on DRT-1231 (one named pin cleared a try)
+     - -15.6 (before the ECO)
+     - -17.2
+     - -4.3 (FF, before the ECO)
+     - 0
+     - not finished
+     - not measured
+     - closure_r4.rst
+   * - clean rebuild
+     - 2aebb31
+     - both
+     - global route of the tile, stopped for memory; partition byte-identical to R3
+     - -54.6 before / +13.9 after repair (global route, as R3b)
+     - 0 after repair (as R3b)
+     - +12.6 after repair (global route, as R3b)
+     - as R3b
+     - not routed
+     - not measured
+     - closure_r4.rst
    * - R3b (ECO, sign-off)
      - 4a55f6a
      - fec_tile

@@ -38,33 +38,33 @@ that of commit 16a4ef8, unchanged since.
 | mutants caught, fec_tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, 8937aee |
 | mutants caught, fec_phy | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff mutants, 8937aee |
 | coverage, lines and branches (in CI) | 90% | tile 100% / 100%, partition 100% / 100% | signoff coverage, 8937aee |
-| gate-level bench on the partition's netlists | every run passes | 24 of 24 | signoff gatesim, R3 |
+| gate-level bench on the partition's netlists | every run passes | 24 of 24 | signoff gatesim, R3, 24d425f |
 | routed setup slack at SS / hold at FF, fec_phy | at least 0 | +34.6 ps / +9.8 ps | signoff, R3, 24d425f |
 | die area, fec_phy | at most 5,221 um2 | 5,047.7 um2 | signoff, R3, 24d425f |
 | static IR drop, fec_phy | 1% | 0.31% (2.2 mV) | signoff, R3, 24d425f |
 | power on the workload, fec_phy (TT) | none | 9.97 mW | signoff, R3, 24d425f |
-| core_clk insertion / skew, fec_phy alone | 220 ps / 100 ps | 191.6 ps / 21.0 ps | own clock_insertion, R3 |
-| rx_clk, tx_clk insertion / skew, fec_phy | 350 ps / 80 ps | 127.1 / 11.8 ps, 124.5 / 40.7 ps | own clock_insertion, R3 |
-| hold-buffer area, fec_phy | at most 8% | 1.14% | own hold_buffers, R3 |
-| scan shift through every chain, fec_phy | all chains | 8 of 8 | own scan_shift, R3 |
-| starting utilization, fec_phy / fec_tile | 58% / 52%, 2 points | 60.0% (R3) / 50.9% (R3b) | own floor_metrics |
-| channels between partitions | at most 12 um | 2.16 um | own floor_metrics, R3b |
-| SLVT share of cells, fec_phy | at most 32% | 0% | own vt_share, R3 |
+| core_clk insertion / skew, fec_phy alone | 220 ps / 100 ps | 191.6 ps / 21.0 ps | own clock_insertion, R3, 24d425f |
+| rx_clk, tx_clk insertion / skew, fec_phy | 350 ps / 80 ps | 127.1 / 11.8 ps, 124.5 / 40.7 ps | own clock_insertion, R3, 24d425f |
+| hold-buffer area, fec_phy | at most 8% | 1.14% | own hold_buffers, R3, 24d425f |
+| scan shift through every chain, fec_phy | all chains | 8 of 8 | own scan_shift, R3, 24d425f |
+| starting utilization, fec_phy / fec_tile | 58% / 52%, 2 points | 60.0% (R3) / 50.9% (R3b) | own floor_metrics, R3 24d425f / R3b 4a55f6a |
+| channels between partitions | at most 12 um | 2.16 um | own floor_metrics, R3b, 4a55f6a |
+| SLVT share of cells, fec_phy | at most 32% | 0% | own vt_share, R3, 24d425f |
 | routed setup slack at SS / hold at FF, fec_tile (its views of fec_phy) | at least 0 | +10.0 ps / +13.8 ps | signoff, R3b, 4a55f6a |
 | slew at every pin, fec_tile | 320 ps | 49 pins over at SS, worst 426.7 ps (fails; 24 at TT, 35 at FF) | signoff, R3b, 4a55f6a |
 | clock slew at TT, fec_tile | 60 ps | 80.9 ps on 4 of 8,986 pins (fails) | signoff, R3b, 4a55f6a |
 | a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R3b, 4a55f6a |
-| gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24, bursts as on the RTL | signoff gatesim, R3b |
-| flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | +6.7 ps / +5.5 ps | own flat_timing, R3b |
-| core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 444.4 ps / 99.0 ps | own clock_insertion, R3b |
-| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.4 / 11.5 ps, 127.2 / 40.7 ps | own clock_insertion, R3b |
-| scheduled offsets | within 120 ps | none scheduled (36,215 sinks checked) | own offsets, R3b |
-| hold-buffer area, fec_tile top | at most 10% | cannot run on R3b (fails): 3,996 cells named hold*, the logs report 3,931; R2: 2.14% | own hold_buffers, R3b |
-| SLVT share of cells, fec_tile top | at most 32% | 0.4% | own vt_share, R3b |
+| gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24, bursts as on the RTL | signoff gatesim, R3b, 4a55f6a |
+| flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | +6.7 ps / +5.5 ps | own flat_timing, R3b, 4a55f6a |
+| core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 444.4 ps / 99.0 ps | own clock_insertion, R3b, 4a55f6a |
+| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.4 / 11.5 ps, 127.2 / 40.7 ps | own clock_insertion, R3b, 4a55f6a |
+| scheduled offsets | within 120 ps | none scheduled (36,215 sinks checked) | own offsets, R3b, 4a55f6a |
+| hold-buffer area, fec_tile top | at most 10% | cannot run on R3b (fails): 3,996 cells named hold*, the logs report 3,931; R2 (40cd066): 2.14% | own hold_buffers, R3b, 4a55f6a |
+| SLVT share of cells, fec_tile top | at most 32% | 0.4% | own vt_share, R3b, 4a55f6a |
 | static IR drop, fec_tile | 2% | 1.37% VDD, 1.29% VSS | signoff, R3b, 4a55f6a |
 | power on the workload, whole tile (TT) | none | 168.5 mW (estimate: typical-only SRAM model) | signoff, R3b, 4a55f6a |
 | die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R3b, 4a55f6a |
-| scan shift through every chain, tile with partitions | all chains | 84 of 84 chains, 36,234 flops | own scan_shift, R2 |
+| scan shift through every chain, tile with partitions | all chains | 84 of 84 chains, 36,234 flops, longest 470 | own scan_shift, R3b, 4a55f6a |
 
 Cell counts at synthesis: fec_phy 20,296 (20,000 planned), the tile's top 52,496 (18,000 planned; the
 plan is corrected in doc/plan.rst, section Cell counts).
