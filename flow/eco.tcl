@@ -4,6 +4,8 @@ read_stage $level 10_detail_route {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir build/$level/reports
+source flow/$level/routing.tcl
+set slew_args [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
 
 # TIMING ON EXTRACTED WIRES
 # Global routing's estimate missed what the router built by up to 60 ps of setup on the tile's
@@ -83,7 +85,7 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   set pins_before [net_pins]
   global_route -start_incremental
   keep_port_nets
-  repair_design
+  repair_design {*}$slew_args
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -94,7 +96,11 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   check_placement -verbose
 
   # Nets whose pins changed or whose cells moved lose their wires and are routed again. The rest,
-  # the clock trees among them, keep theirs.
+  # the clock trees among them, keep theirs. (Run R3b also routed again the nets of every cell beside
+  # a new or moved one, 4,715 wires for 219 new cells. The router still stopped on the same pins
+  # without an access point, and only the retry below, which clears the named pins' nets, got it
+  # through; after it, 49 pins missed the slew limit at SS, up to 426.7 ps on nets of
+  # g_column[3].u_patch that had passed before, against 76 pins up to 347.2 ps before the ECO.)
   set after [cell_state]
   set pins_after [net_pins]
   set touched [dict create]
@@ -112,49 +118,6 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
       dict set touched $name [$block findNet $name]
     }
-  }
-  # Cells beside a new or moved cell (two sites apart or less, in its row and the rows above and
-  # below) keep their place, but the router computes their pins' access again with the new
-  # neighbour, and a wire that ends on an access point no longer offered stops it (DRT-1231, on the
-  # tile's scan pins beside the ECO's hold buffers, each time after a whole pass over the die).
-  # Their nets are routed again too, the clock nets aside, which keep the tree's wires.
-  # The tile only: the partition's ECO (R3) routed without it, and its signed-off layout stays as
-  # built. (A setting in the level's settings file would rebuild every stage of both levels.)
-  if {$level eq "fec_tile"} {
-    set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
-    set by_row [dict create]
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] ne "CORE"} continue
-      set box [$inst getBBox]
-      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    set neighbours [dict create]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-      set box [$inst getBBox]
-      set x0 [expr {[$box xMin] - $reach}]
-      set x1 [expr {[$box xMax] + $reach}]
-      set height [expr {[$box yMax] - [$box yMin]}]
-      set entries [list]
-      foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-        if {[dict exists $by_row $y]} {
-          lappend entries {*}[dict get $by_row $y]
-        }
-      }
-      foreach entry $entries {
-        lassign $entry xmin xmax other
-        if {$xmax < $x0 || $xmin > $x1 || [dict exists $neighbours [$other getName]]} continue
-        dict set neighbours [$other getName] 1
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-            dict set touched [$net getName] $net
-          }
-        }
-      }
-    }
-    puts "ECO: [dict size $neighbours] cells stand beside a new or moved cell"
   }
   set removed 0
   dict for {name state} $before {

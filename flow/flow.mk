@@ -114,7 +114,8 @@ build/%/8_cts_repair.odb: FORCE build/%/7_cts.odb flow/cts_repair.tcl $$(common_
 
 # GLOBAL ROUTE
 # The stage fails on overflow, and its congestion report stays in build/LEVEL/reports.
-build/%/9_global_route.odb: FORCE build/%/8_cts_repair.odb flow/global_route.tcl $$(common_$$*)
+build/%/9_global_route.odb: FORCE build/%/8_cts_repair.odb flow/global_route.tcl flow/%/routing.tcl \
+                            $$(common_$$*)
 	$(call run_stage,$*,flow/global_route.tcl,9_global_route)
 
 # DETAILED ROUTE
@@ -124,7 +125,8 @@ build/%/10_detail_route.odb: FORCE build/%/9_global_route.odb flow/detail_route.
 # ECO
 # Setup, hold and electrical repair on extracted parasitics, with only the touched nets routed again.
 # A level without a miss keeps its routing.
-build/%/11_eco.odb: FORCE build/%/10_detail_route.odb flow/eco.tcl flow/extract.tcl $$(common_$$*)
+build/%/11_eco.odb: FORCE build/%/10_detail_route.odb flow/eco.tcl flow/extract.tcl flow/%/routing.tcl \
+                    $$(common_$$*)
 	$(call run_stage,$*,flow/eco.tcl,11_eco)
 
 # ROUTE CHECK

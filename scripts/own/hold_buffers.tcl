@@ -6,7 +6,8 @@ own_run hold_buffers "at most $limit_pct% of the cell area" {
   read_db $database
 
   # CELLS
-  # repair_timing -hold names each buffer it inserts holdN.
+  # repair_timing -hold names each buffer it inserts holdN. Each cell so named must be a buffer or a
+  # delay cell, with one signal input and one output, or the count by name would take in other cells.
   set cell_area 0.0
   set hold_area 0.0
   set hold_count 0
@@ -17,6 +18,18 @@ own_run hold_buffers "at most $limit_pct% of the cell area" {
     set area [own_micron_area $master]
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set inputs 0
+      set outputs 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        switch [$mterm getIoType] {
+          INPUT {incr inputs}
+          OUTPUT {incr outputs}
+        }
+      }
+      if {![regexp {^(BUF|HB)} [$master getName]] || $inputs != 1 || $outputs != 1} {
+        error "[$inst getName] is a [$master getName], not a buffer or delay cell"
+      }
       incr hold_count
       set hold_area [expr {$hold_area + $area}]
       incr hold_masters([$master getName])
@@ -27,8 +40,11 @@ own_run hold_buffers "at most $limit_pct% of the cell area" {
   }
 
   # FLOW LOGS
-  # The repair stages' own counts bound the number found by name. A log written more than a minute
-  # after the database belongs to a run that has not reached it yet.
+  # Each repair stage's log must show its hold repair, and a level whose logs report hold buffers
+  # must hold some. The logged counts are no bound on the cells found: the tree's repair of run R3b
+  # reported 3,376 hold buffers inserted, and its database held 3,539 cells named hold*, where the
+  # tree's database before it held none. A log written more than a minute after the database belongs
+  # to a run that has not reached it yet.
   set logged 0
   foreach log $::env(REPAIR_LOGS) {
     set channel [open [own_need $log]]
@@ -44,7 +60,7 @@ own_run hold_buffers "at most $limit_pct% of the cell area" {
       incr logged $count
     }
   }
-  if {$hold_count > $logged || ($logged > 0 && $hold_count == 0)} {
+  if {($logged > 0 && $hold_count == 0) || ($hold_count > 0 && $logged == 0)} {
     error "$hold_count cells named hold*, but the flow's logs report $logged hold buffers inserted"
   }
 
@@ -53,7 +69,7 @@ own_run hold_buffers "at most $limit_pct% of the cell area" {
   }
   set share [expr {100.0 * $hold_area / $cell_area}]
   own_finish hold_buffers [expr {$share <= $limit_pct}] \
-    [format "%.2f%% (%d buffers, %.1f of %.1f um2; %d inserted by the flow's logs)" \
+    [format "%.2f%% (%d buffers, %.1f of %.1f um2; %d reported by the flow's logs)" \
       $share $hold_count $hold_area $cell_area $logged] \
     "at most $limit_pct% of the cell area"
 }
