@@ -5,7 +5,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir build/$level/reports
 source flow/$level/routing.tcl
+source flow/$level/eco_settings.tcl
 set slew_args [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
+set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
 
 # TIMING ON EXTRACTED WIRES
 # Global routing's estimate missed what the router built by up to 60 ps of setup on the tile's
@@ -83,8 +85,13 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   remove_fillers
   set before [cell_state]
   set pins_before [net_pins]
-  global_route -start_incremental
+  if {!$full_route} {
+    global_route -start_incremental
+  }
   keep_port_nets
+  if {[info exists eco_max_fanout]} {
+    set_max_fanout $eco_max_fanout [current_design]
+  }
   repair_design {*}$slew_args
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells */HB*]
@@ -125,20 +132,49 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
       incr removed
     }
   }
-  set rerouted 0
-  dict for {name net} $touched {
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  if {$full_route} {
+    # A FULL ROUTE
+    # Every wire goes, and the repaired netlist is routed again from global routing on, as the routing
+    # stages did, with the fill in place first. Run R3c's incremental route left 972 markers after 60
+    # passes and took the queue's setup from +20.5 ps (repair's own figure) to -42.2 ps and column 6's
+    # transmit nets from under the limit to 395 ps of slew, where the full route of the same placement
+    # had ended at 0 markers.
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
     }
-  }
-  puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
-    [dict size $touched] nets touched, $rerouted wires cleared"
+    puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
+      [dict size $touched] nets touched; every wire cleared ($rerouted) for a full route"
+    filler_placement $fill_masters
+    check_placement -verbose
+    global_connect
+    if {![info exists routing_adjustments]} {
+      set routing_adjustments [list $signal_layers 0.25]
+    }
+    foreach {layers adjustment} $routing_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+    pin_access
+    global_route -congestion_report_file build/$level/reports/congestion_eco.rpt
+  } else {
+    set rerouted 0
+    dict for {name net} $touched {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
+      [dict size $touched] nets touched, $rerouted wires cleared"
 
-  # ROUTING
-  # Should the router still stop on a pin without an access point (DRT-1231), the nets of that pin's
-  # cell lose their wires too and the router runs again, six times at most.
-  global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
+    # ROUTING
+    # Should the router still stop on a pin without an access point (DRT-1231), the nets of that pin's
+    # cell lose their wires too and the router runs again, six times at most.
+    global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
+  }
   # The router's messages go to a file as well, since its error names the pin only there.
   set router_log build/$level/reports/eco_route.log
   for {set attempt 1} {1} {incr attempt} {
@@ -175,8 +211,11 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   }
 
   # FILL
-  # The masters that the routing stage filled with, taken from the fill just removed.
-  filler_placement $fill_masters
+  # The masters that the routing stage filled with, taken from the fill just removed. A full route
+  # placed them before routing.
+  if {!$full_route} {
+    filler_placement $fill_masters
+  }
   check_placement -verbose
   global_connect
 

@@ -123,9 +123,11 @@ build/%/10_detail_route.odb: FORCE build/%/9_global_route.odb flow/detail_route.
 	$(call run_stage,$*,flow/detail_route.tcl,10_detail_route)
 
 # ECO
-# Setup, hold and electrical repair on extracted parasitics, with only the touched nets routed again.
-# A level without a miss keeps its routing.
+# Setup, hold and electrical repair on extracted parasitics, with only the touched nets routed again,
+# or every net where the level's ECO settings ask for a full route. A level without a miss keeps its
+# routing.
 build/%/11_eco.odb: FORCE build/%/10_detail_route.odb flow/eco.tcl flow/extract.tcl flow/%/routing.tcl \
+                    flow/%/eco_settings.tcl \
                     $$(common_$$*)
 	$(call run_stage,$*,flow/eco.tcl,11_eco)
 
