@@ -151,3 +151,25 @@ figure. Each run has its own record in this folder.
      - DRC deck 0 (the ECO's router: 2,274 markers of its own)
      - 9,034.1
      - closure_r4.rst
+   * - R3c (global route)
+     - 6ce3ef4
+     - fec_tile
+     - global route from R3b's tree: 44 far clock sinks moved, slew margin 15%
+     - -48.9 before / +13.8 after repair
+     - 0 after repair
+     - +14.9 after repair
+     - 0
+     - detailed route: 0 markers (74 minutes)
+     - not measured
+     - closure_r5.rst
+   * - R3c (ECO, partial sign-off)
+     - 6ce3ef4
+     - fec_tile
+     - incremental ECO, route check, GDS; ``signoff run --only electrical,slack,clocks``
+     - -15.5 before the ECO / -42.2 after (sign-off -42.2)
+     - -384.8 after
+     - +13.9 after
+     - 0
+     - the ECO's router: 972 markers of its own
+     - not measured
+     - closure_r5.rst

@@ -43,15 +43,17 @@ own_run hold_buffers "at most $limit_pct% of the cell area" {
   # Each repair stage's log must show its hold repair, and a level whose logs report hold buffers
   # must hold some. The logged counts are no bound on the cells found: the tree's repair of run R3b
   # reported 3,376 hold buffers inserted, and its database held 3,539 cells named hold*, where the
-  # tree's database before it held none. A log written more than a minute after the database belongs
-  # to a run that has not reached it yet.
+  # tree's database before it held none. A stage removes its stamp when it starts and writes it when it
+  # ends, so a log without a stamp, or newer than it, belongs to a run that has not finished. (The
+  # database's date says nothing here: a stage whose inputs did not change keeps its old outputs.)
   set logged 0
   foreach log $::env(REPAIR_LOGS) {
     set channel [open [own_need $log]]
     set text [read $channel]
     close $channel
-    if {[file mtime $log] > [file mtime $database] + 60} {
-      error "$log is newer than $database; the flow is being run again"
+    set stamp [file join [file dirname [file dirname $log]] stamps [file rootname [file tail $log]]]
+    if {![file exists $stamp] || [file mtime $log] > [file mtime $stamp] + 60} {
+      error "$log has no finished stage behind it ($stamp is missing or older); the flow is being run again"
     }
     if {![regexp {Found \d+ endpoints with hold violations|No hold violations found|ECO: nothing to repair} $text]} {
       error "$log holds no hold repair report"

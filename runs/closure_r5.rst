@@ -1,0 +1,164 @@
+R3c: the tile's slew and clock slew at their cause, and the hold-buffer count
+===========================================================================
+
+Run R3c starts the tile of R3b again from global routing, with the flow of commit 6ce3ef4, to close
+the two classes that R3b left in signoff/pending: slew at every pin (49 pins over 320 ps at SS) and
+clock slew at TT (80.9 ps on 4 pins against 60 ps). The partition is that of R3. Placement, the tree
+and its repair are R3b's databases, reused by content (their inputs did not change).
+
+The causes, as read on R3b
+--------------------------
+
+Clock slew. The four registers over 60 ps at TT hang on leaf nets whose other sinks lie 26 to 35 um
+away. Sign-off's extraction of R3b, read in OpenSTA at TT (a session of our own on the routed database):
+
+.. code-block:: text
+
+   net clknet_leaf_740_core_clk
+   driver clkbuf_leaf_740_core_clk/Y BUFx8_ASAP7_75t_L   at (214, 112)
+   10 sinks at (214..220, 111..112), slew 33.5 to 33.7 ps
+   u_syndrome_queue/pool_syndrome[608]$_DFFE_PP_/CLK     at (183, 108), slew 80.9 ps
+
+The register sat at the same place from detailed placement on, so the tree builder's clustering put it
+on a leaf 34.5 um away; the other three (column_slot0_value[6] and column_slot1_index[0] of column 3,
+78.8 and 78.6 ps, and the queue's pool_age[21], 71.3 ps) stand 26 to 28 um from their leaf buffers.
+Registers 14 to 17 um away read about 50 ps.
+
+Slew. R3b's ECO met 76 pins over the limit on the extracted wires before any edit, and left 49 after
+it (up to 426.7 ps), all on nets that global routing's estimate had passed. The ECO also routed again
+the nets of every cell beside a new or moved one (4,715 wires for 219 cells), which did not prevent
+the router's DRT-1231 stops (runs/closure_r4.rst), and the worst pins after it (g_column[3].u_patch)
+lay on nets that had passed before it.
+
+The changes (commit 6ce3ef4)
+----------------------------
+
+- flow/LEVEL/routing.tcl: settings read by global routing and the ECO only, so that a change there
+  restarts the level at global routing. The partition sets none, and its routing stages, run again
+  with the new scripts, wrote byte-identical databases from global routing to the route check (the
+  stage stamps of its abstracts stayed unchanged).
+- Global routing at the tile: each register farther than 20 um from its leaf buffer moves, before the
+  clock nets are routed, to the nearest leaf buffer of the same tree within 20 um whose output arrives
+  within 10 ps of its own leaf's at SS (two such registers a leaf at most). Electrical repair keeps
+  15% of slew in hand (``repair_design -slew_margin 15``), there and in the ECO.
+- The ECO no longer routes again the nets of neighbouring cells; the retry that clears the nets of each
+  pin that DRT-1231 names stays.
+- The own hold_buffers script (below).
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   Clock sinks beyond 20.0 um of their leaf: 44 moved, 5 kept
+   Clock sink u_syndrome_queue/pool_syndrome\[608\]$_DFFE_PP_: 34.5 um from clkbuf_leaf_740_core_clk, moved to clkbuf_leaf_743_core_clk at 5.1 um
+   Clock sink u_reg_block/command_wdata\[14\]$_DFFE_PP_: 44.2 um from clkbuf_leaf_652_core_clk, no leaf within reach; kept
+   AFTER GLOBAL ROUTE        worst slack max -48.9   min -5.7     (R3b: -54.6 / -1.6)
+   [INFO RSZ-0034] Found 75 slew violations.
+   [INFO RSZ-0038] Inserted 81 buffers in 71 nets.
+   [INFO RSZ-0032] Inserted 409 hold buffers.
+   AFTER REPAIR              worst slack max 13.8    min 14.9     (R3b: +13.9 / +12.6)
+   Total overflow 0
+
+All four registers of R3b's clock-slew misses moved. Detailed routing (8 threads, 74 minutes) ended at 0
+markers.
+
+R3c's ECO (incremental, as before)
+----------------------------------
+
+On the extracted wires of that route, before any edit:
+
+.. code-block:: text
+
+   ECO: worst setup -15.5 ps, worst hold 8.1 ps, 60 slew and 0 capacitance misses
+   g_column[3].u_tx_path/_2235_/B        320.00  349.54  -29.54 (VIOLATED)   (worst of the 60)
+
+The 15% margin at global routing had not kept the transmit path's select nets under the limit. Read
+in a session of our own on the routed database (SS), with the placement estimate and then with the
+extraction:
+
+.. code-block:: text
+
+   g_column[3].u_tx_path/net6863  driver place6863 BUFx10, 110 loads
+     placement estimate: slew 150.9 ps, wire capacitance 15.3 fF
+     extracted:          slew 341.1 ps, wire capacitance 17.1 fF
+   g_column[2].u_tx_path/net6878  BUFx10, 94 loads: 161.4 ps estimated, 318.1 ps extracted
+   g_column[1].u_tx_path/net6893  BUFx10, 86 loads: 151.0 ps estimated
+
+The wire capacitance agrees within 12%, and the slew doubles: the resistance of one wire that reaches
+about a hundred pins sets it, which neither estimate models. No slew margin covers a factor of two.
+
+The worst setup path (-15.5 ps, pool_picked[0] to pool_head[5] in the queue) starts at an SDFHx1 whose
+QN drives 12 loads with 245 ps of slew (159.5 ps clock to output), is launched 46 ps later than it is
+captured (421.3 against 375.5 ps of clock network delay), and carries a hold buffer (hold15419,
+HB4xp67, 117 ps) that the tree's repair put on the segment that it shares with a short path.
+
+The ECO added 229 cells (196 hold buffers, 28 slew buffers) and, without the neighbours' nets, cleared
+1,729 wires (R3b: 4,715). Its router stopped once on DRT-1231, this time at
+g_column[4].u_delay_buffer/column_slot1_value[4]/SI, went through on the second try, and ended at 972
+markers after 60 passes. After it:
+
+.. code-block:: text
+
+   AFTER ECO
+   worst slack max -42.2
+   worst slack min 13.9
+   tns max -384.8
+   g_column[6].u_tx_path/_2313_/A2       320.00  395.12  -75.12 (VIOLATED)
+
+Repair's own figure for setup had been +20.5 ps. Setup now misses on the queue's pool_picked paths,
+where the ECO had split pool_picked[13]'s net (split19542, whose new net repair judged on wire-load
+models, EST-0027), and column 6's transmit nets, under the limit before the ECO, now read up to 395 ps.
+
+``signoff run signoff/fec_tile.toml --only electrical,slack,clocks -j 6`` on R3c (flow 6ce3ef4, to its
+own folder; not recorded):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 51 pins over; worst g_column[6].u_tx_path/_2313_/A2 0.3574 ns (at most 0.32)
+         fail slew/func/TT: 56 pins over; worst g_column[6].u_tx_path/_2313_/A2 0.3697 ns
+         fail slew/func/FF: 58 pins over; worst g_column[6].u_tx_path/_2313_/A2 0.3951 ns
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.042246 ns (at least 0), u_syndrome_queue/pool_picked[13]$_SDFF_PN0_/QN
+              to u_syndrome_queue/pool_position[38]$_DFF_P_/D; 30 of 21716 endpoints miss
+
+The flow's own figure (-42.2 ps) and sign-off's (-42.2 ps) agree. R3c is worse than R3b at the
+tile's sign-off, and its layout after the ECO is runs/images/fec_tile_eco_r3c.png.
+
+The hold-buffer script
+----------------------
+
+The script bounded the cells named hold* by the hold buffers that the repair stages' logs report, and
+so refused to run on R3b. The logs undercount: the tree's repair of R3b reported 3,376 hold buffers
+inserted (``[INFO RSZ-0032]`` and the last row of its table), and its database held 3,539 cells named
+hold*, where the tree's database before it held none (counted in a session of our own; one of the
+3,539 is driven by another). The script now checks instead that every cell named hold* is a buffer or
+delay cell (a BUF or HB master with one signal input and one output), and that a level whose logs
+report hold buffers holds some and the reverse. Both runs at commit 6ce3ef4:
+
+.. code-block:: text
+
+   R3b's routed tile (build/fec_tile/12_route_check.odb before R3c replaced it):
+     BUFx2_ASAP7_75t_R            1
+     HB4xp67_ASAP7_75t_R       3995
+   PASS hold_buffers: 4.45% (3996 buffers, 407.8 of 9167.7 um2; 3931 reported by the flow's logs)
+        (limit at most 10% of the cell area)
+
+   The partition of R3 with one scan flop renamed hold99999999 (a database written for the test):
+   ERROR: hold99999999 is a SDFHx1_ASAP7_75t_L, not a buffer or delay cell
+   FAIL hold_buffers: cannot run: hold99999999 is a SDFHx1_ASAP7_75t_L, not a buffer or delay cell
+
+The hold_buffers row of signoff/pending is removed with this record.
+
+The script also refused a log newer than the database by a minute, as a sign of a flow still running.
+With stages that keep their outputs when their inputs did not change, that misfired: after the
+partition's routing stages ran again at commit 45f677d with byte-identical results, its
+9_global_route log was newer than its route-checked database of the day before. The script now asks
+each log for its stage's stamp, which a stage removes when it starts and writes when it ends:
+
+.. code-block:: text
+
+   PASS hold_buffers: 1.14% (345 buffers, 35.2 of 3099.2 um2; 345 reported by the flow's logs)   (fec_phy, R3)
+   FAIL hold_buffers: cannot run: build/fec_tile/logs/11_eco.log has no finished stage behind it
+        (build/fec_tile/stamps/11_eco is missing or older); the flow is being run again           (fec_tile, during R3d's ECO)

@@ -59,7 +59,7 @@ that of commit 16a4ef8, unchanged since.
 | core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 444.4 ps / 99.0 ps | own clock_insertion, R3b, 4a55f6a |
 | rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.4 / 11.5 ps, 127.2 / 40.7 ps | own clock_insertion, R3b, 4a55f6a |
 | scheduled offsets | within 120 ps | none scheduled (36,215 sinks checked) | own offsets, R3b, 4a55f6a |
-| hold-buffer area, fec_tile top | at most 10% | cannot run on R3b (fails): 3,996 cells named hold*, the logs report 3,931; R2 (40cd066): 2.14% | own hold_buffers, R3b, 4a55f6a |
+| hold-buffer area, fec_tile top | at most 10% | 4.45% (3,996 buffers) | own hold_buffers of 6ce3ef4 on R3b (flow 4a55f6a) |
 | SLVT share of cells, fec_tile top | at most 32% | 0.4% | own vt_share, R3b, 4a55f6a |
 | static IR drop, fec_tile | 2% | 1.37% VDD, 1.29% VSS | signoff, R3b, 4a55f6a |
 | power on the workload, whole tile (TT) | none | 168.5 mW (estimate: typical-only SRAM model) | signoff, R3b, 4a55f6a |
@@ -129,9 +129,6 @@ signoff/pending lists every failing sign-off item with its figure, as of run R3b
 - The ECO's router ended at 2,274 markers of its own count (sign-off's DRC deck passed the GDS with 0),
   and it stopped twice on pins without an access point before it went through; each stop cost a pass
   over the whole die (runs/closure_r4.rst).
-- Our own hold-buffer script cannot run on R3b: it finds 3,996 cells named hold*, more than the 3,931
-  that the repair stages' logs report (after the tree's repair alone, 3,539 in the database against
-  3,376 in its log). The cause is not read; the script stays failing and listed in signoff/pending.
 - No clean-checkout `make signoff` has run to its end: one from commit 2aebb31 repeated the partition
   byte for byte and the tile through global route, and was stopped before the tile's detailed route
   for memory. The tile's detailed placement mirrored one cell differently from identical inputs, so
