@@ -123,7 +123,17 @@ own folder; not recorded):
          fail setup/func/SS: -0.042246 ns (at least 0), u_syndrome_queue/pool_picked[13]$_SDFF_PN0_/QN
               to u_syndrome_queue/pool_position[38]$_DFF_P_/D; 30 of 21716 endpoints miss
 
-The flow's own figure (-42.2 ps) and sign-off's (-42.2 ps) agree. R3c is worse than R3b at the
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 67.34 ps (at most 60), u_syndrome_queue/pool_phy[98]$_DFFE_PP_/CLK; 10 of 8986 pins over
+
+The flow's own figure (-42.2 ps) and sign-off's (-42.2 ps) agree. The four clock pins of R3b's miss
+are under the limit now; the ten new ones all hang on one leaf net of the queue,
+clknet_leaf_52_core_clk, whose registers stand 14 to 20 um from its buffer and read 60.2 to 67.3 ps at
+TT (read on sign-off's TT extraction in a session of our own). In R3b the same registers read about
+50 ps. No register of that leaf was moved, so the leaf's own wire, routed again by the ECO where its
+cells moved, is the likely cause; it was not read further. The SRAM clock gates of column 0 read 68 to
+74 ps at their CLK pins on clknet_5_8_0_core_clk (R3b the same); sign-off does not count them among
+the 8,986 clock pins. R3c is worse than R3b at the
 tile's sign-off, and its layout after the ECO is runs/images/fec_tile_eco_r3c.png.
 
 The hold-buffer script
