@@ -172,3 +172,90 @@ each log for its stage's stamp, which a stage removes when it starts and writes 
    PASS hold_buffers: 1.14% (345 buffers, 35.2 of 3099.2 um2; 345 reported by the flow's logs)   (fec_phy, R3)
    FAIL hold_buffers: cannot run: build/fec_tile/logs/11_eco.log has no finished stage behind it
         (build/fec_tile/stamps/11_eco is missing or older); the flow is being run again           (fec_tile, during R3d's ECO)
+
+R3d: repair on the extracted wires, then a full route
+-----------------------------------------------------
+
+R3d runs only the ECO stage again, on R3c's routed database (flow of commit 45f677d; its global route
+and detailed route are R3c's, from 6ce3ef4, whose inputs did not change). Two changes, in
+flow/fec_tile/eco_settings.tcl, which only the ECO stage reads:
+
+- Repair splits every net of more than 40 loads (``set_max_fanout 40`` ahead of ``repair_design``), on
+  the extracted wires of the unchanged nets: the select nets' slew comes from one wire reaching a
+  hundred pins, not from any margin.
+- After repair and legalization the ECO clears every wire and routes the whole netlist again from
+  global routing on, with the fill in place first, as the routing stages do, instead of routing only
+  the touched nets into the old wiring.
+
+The partition sets neither, and its ECO, run again with the new script, wrote a byte-identical
+database (its route-check stamp stayed unchanged).
+
+.. code-block:: text
+
+   ECO: worst setup -15.5 ps, worst hold 8.1 ps, 60 slew and 0 capacitance misses
+   [INFO RSZ-0034] Found 31 slew violations.
+   [INFO RSZ-0035] Found 141 fanout violations.
+   [INFO RSZ-0038] Inserted 238 buffers in 167 nets.
+   (setup repair, from -131.9 ps after the fanout buffers, judged on wire-load models, to +20.5 ps)
+   [INFO RSZ-0032] Inserted 55 hold buffers.
+   ECO: 450 cells added, 0 removed, 2822 nets touched; every wire cleared (69286) for a full route
+   [INFO DRT-0199]   Number of violations = 23680.    (first pass; the routing stage's: 23498)
+   [INFO DRT-0199]   Number of violations = 3447.     (second pass)
+   ...
+   [INFO DRT-0199]   Number of violations = 0.        (the full route, 72 minutes)
+   AFTER ECO
+   worst slack max -68.8
+   worst slack min 9.5
+   tns max -5070.6
+   g_column[2].u_delay_buffer/u_sram2/hold19182/Y  320.00  457.02 -137.02 (VIOLATED)
+   g_column[3].u_patch/_1565_/A          320.00  451.68 -131.68 (VIOLATED)
+   (435 rows of slew misses at SS in the flow's report)
+
+The full route reached 0 markers, as the routing stage does, but the design is far worse: the repair
+before it judged every net that it made (238 fanout buffers, 55 hold buffers, the resized cells' nets)
+on wire-load models (``[WARNING EST-0027] no estimated parasitics. Using wire load models.``), so it
+sized for no wire at all, and the routed wires then broke setup and slew on the nets it had made.
+Sign-off was not run on R3d. The tile's ECO settings go back to R3c's incremental route (commit after
+this record); the full route and the fanout limit stay in flow/eco.tcl behind their settings.
+
+Where the tile's slew and clock slew stand
+------------------------------------------
+
+Three attempts at the slew misses, each from a cause read on the run before it, have not closed them:
+
+============ ============================================================ ======================================
+attempt      change                                                       slew at SS after the ECO (sign-off)
+============ ============================================================ ======================================
+R3b          the ECO's repair on the extracted wires; neighbours rerouted 49 pins, worst 426.7 ps
+R3c          15% slew margin at global routing; neighbours' nets left     51 pins, worst 357.4 ps
+R3d          fanout limit 40 in the ECO's repair, then a full route       over 400 pins, worst 457 ps (flow)
+============ ============================================================ ======================================
+
+Before any ECO, the routed tile had 76 (R3b) and 60 (R3c) pins over the limit, on the transmit path's
+select nets of about a hundred loads, whose extracted slew is twice the estimate that repair sees at
+global routing. Every ECO so far has moved the misses rather than removed them, because its repair
+judges the nets it makes on wire-load models. What the cause points to next, not run: split those
+nets before routing (a fanout limit in the global-routing stage's repair, where the nets it makes get
+global-route estimates; an isolated run of that stage with a limit of 40 inserted 295 buffers in 209
+nets and ended at -1.9 ps of setup at global routing, on the queue path below), and give the ECO's
+repair routed estimates for the nets it makes.
+
+The best sign-off of the tile remains R3b's (runs/closure_r4.rst, runs/signoff.csv): setup +10.0 ps,
+49 slew pins at SS, clock slew 80.9 ps on 4 pins. The clock-slew change (registers moved to a nearer
+leaf) removed R3b's four misses in R3c, where ten others on one leaf net came over the limit after the
+ECO.
+
+The queue path u_syndrome_queue/pool_picked to pool_head and pool_position stays the worst setup path
+on the extracted wires in every run (-15.5 ps in R3c before the ECO): an SDFHx1 start with 12 loads,
+46 ps of adverse clock skew and a 117 ps hold buffer on a shared segment. It has not been worked on
+at its cause.
+
+What was not run
+----------------
+
+- Sign-off on R3d, our own scripts on R3c and R3d, and make views on either (R3b's views stand).
+- A make signoff from a clean checkout: with the tree's repair at about 1 hour 45 minutes and the
+  tile's detailed route at about 75 minutes, a full rebuild and sign-off needs most of a day's session
+  with nothing else running, and none was started.
+- A gate-level burst run with the partitions' routed netlists (sign-off simulates a hardened block as
+  its RTL; a run of our own was not written).

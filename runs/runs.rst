@@ -173,3 +173,14 @@ figure. Each run has its own record in this folder.
      - the ECO's router: 972 markers of its own
      - not measured
      - closure_r5.rst
+   * - R3d (ECO with full route)
+     - 45f677d
+     - fec_tile
+     - ECO on R3c's route: fanout limit 40 in repair, then every net routed again; no sign-off
+     - -68.8 after the ECO (flow)
+     - -5070.6
+     - +9.5
+     - 0
+     - the ECO's full route: 0 markers
+     - not measured
+     - closure_r5.rst

@@ -24,7 +24,12 @@ that of commit 16a4ef8, unchanged since.
   +10.0 ps at SS, hold +13.8 ps at FF, static IR 1.37%, every port with a buffer of the tile's own, DRC
   and LVS clean, and the gate-level bench 24 of 24. Slew is over 320 ps on 49 pins at SS (35 at FF,
   24 at TT), and the clock slew at TT is 80.9 ps on 4 queue flops against 60 ps; these stay in
-  signoff/pending with their cause (runs/closure_r4.rst).
+  signoff/pending with their cause (runs/closure_r4.rst). Two later runs on the flow as committed now
+  did not do better: R3c (6ce3ef4) moved the far clock sinks (R3b's four clock-slew pins pass) but its
+  ECO left setup at -42.2 ps, 51 slew pins and 10 other clock-slew pins; R3d (45f677d) routed the
+  repaired netlist again in full and came out worse (-68.8 ps, over 400 slew pins), so the ECO's
+  settings are back to R3c's (runs/closure_r5.rst). The committed flow therefore rebuilds a tile of
+  the R3c kind, not R3b.
 
 ![fec_tile routed in run R3b, after its ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them](doc/images/fec_tile_routed_small.png)
 
@@ -118,20 +123,29 @@ tile's misses are listed under Open items.
 ## Open items
 
 signoff/pending lists every failing sign-off item with its figure, as of run R3b at the tile
-(runs/closure_r4.rst). In short:
+(runs/closure_r4.rst), the best sign-off of the tile so far. In short:
 
 - Slew at the tile: 49 pins over 320 ps at SS (worst 426.7 ps at g_column[3].u_patch/_0816_/A), 24 at
-  TT and 35 at FF, on long nets of the transmit path and the patch logic. The ECO's repair_design judged
-  nets by wire-load models (EST-0027) instead of the routed wires; the next ECO round gives it the
-  global routes' parasitics. Not run yet.
-- Clock slew at the tile: 80.9 ps at TT on 4 queue flops (limit 60 ps; R2: 94.8 ps on 5). Its cause is
-  not read yet.
-- The ECO's router ended at 2,274 markers of its own count (sign-off's DRC deck passed the GDS with 0),
-  and it stopped twice on pins without an access point before it went through; each stop cost a pass
-  over the whole die (runs/closure_r4.rst).
+  TT and 35 at FF. Three attempts (R3b, R3c, R3d; runs/closure_r5.rst) have not closed it. Before any
+  ECO, the misses sit on the transmit path's select nets of about a hundred loads, whose extracted slew
+  is twice what repair sees at global routing; each ECO so far has moved the misses, since its repair
+  judges the nets it makes on wire-load models (EST-0027). Next, not run: split those nets in the
+  global-routing stage's repair, and give the ECO's repair routed estimates for its new nets.
+- Clock slew at the tile: 80.9 ps at TT on 4 registers 26 to 35 um from their leaf buffers (R3b). From
+  commit 6ce3ef4 global routing moves such registers to a nearer leaf; in R3c those four passed and
+  ten registers on one other leaf net of the queue read up to 67.3 ps after the ECO.
+- The worst setup path on the extracted wires, in the queue (pool_picked to pool_head), misses by
+  about 15 ps before every ECO: an SDFHx1 start with 12 loads, 46 ps of adverse skew and a hold buffer
+  on a shared segment. The ECO has mended it in R3b only.
+- The ECO's router stops on pins without an access point (DRT-1231) in R3b and R3c, each stop costing
+  a pass over the whole die, and ends with markers of its own count (2,274 in R3b, 972 in R3c;
+  sign-off's DRC deck passed R3b's GDS with 0).
 - No clean-checkout `make signoff` has run to its end: one from commit 2aebb31 repeated the partition
   byte for byte and the tile through global route, and was stopped before the tile's detailed route
   for memory. The tile's detailed placement mirrored one cell differently from identical inputs, so
-  a rebuild of the tile does not repeat R3b exactly.
+  a rebuild of the tile does not repeat R3b exactly. A full rebuild takes most of a session (the
+  tile's tree repair about 1 hour 45 minutes, its detailed route about 75 minutes).
+- A gate-level burst run with the partitions' routed netlists: sign-off simulates a hardened block as
+  its RTL, and no run of our own was written.
 - Mutant survivors (tile 108, partition 13, 23, 92, 94, 103 and 108), each with its reason in
   runs/bench_mutants.rst. Tile 28 is caught since 8937aee.
