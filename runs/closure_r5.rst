@@ -215,7 +215,8 @@ The full route reached 0 markers, as the routing stage does, but the design is f
 before it judged every net that it made (238 fanout buffers, 55 hold buffers, the resized cells' nets)
 on wire-load models (``[WARNING EST-0027] no estimated parasitics. Using wire load models.``), so it
 sized for no wire at all, and the routed wires then broke setup and slew on the nets it had made.
-Sign-off was not run on R3d. The tile's ECO settings go back to R3c's incremental route (commit after
+Sign-off was not run on R3d. Its layout after the full route, route check and GDS is
+runs/images/fec_tile_eco_r3d.png. The tile's ECO settings go back to R3c's incremental route (commit after
 this record); the full route and the fanout limit stay in flow/eco.tcl behind their settings.
 
 Where the tile's slew and clock slew stand
