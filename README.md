@@ -123,7 +123,9 @@ tile's misses are listed under Open items.
 ## Open items
 
 signoff/pending lists every failing sign-off item with its figure, as of run R3b at the tile
-(runs/closure_r4.rst), the best sign-off of the tile so far. In short:
+(runs/closure_r4.rst), the best sign-off of the tile so far, and the figures of the newest sign-off
+run, R3c (electrical, slack and clocks only), including its setup miss of -42.2 ps, which R3b met.
+In short:
 
 - Slew at the tile: 49 pins over 320 ps at SS (worst 426.7 ps at g_column[3].u_patch/_0816_/A), 24 at
   TT and 35 at FF. Three attempts (R3b, R3c, R3d; runs/closure_r5.rst) have not closed it. Before any
