@@ -6,8 +6,13 @@ set block [ord::get_db_block]
 file mkdir build/$level/reports
 source flow/$level/routing.tcl
 source flow/$level/eco_settings.tcl
+source flow/repair_settings.tcl
 set slew_args [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
 set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
+set setup_args [expr {[info exists eco_setup_args] ? $eco_setup_args : {}}]
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
 
 # TIMING ON EXTRACTED WIRES
 # Global routing's estimate missed what the router built by up to 60 ps of setup on the tile's
@@ -39,11 +44,14 @@ proc report_state {title} {
 report_state "BEFORE ECO"
 
 # Every instance's master and place, and every signal net's pins, to find what the repair changes.
+# The threshold-voltage flavours of a cell differ only in their implant layers, so a swap between
+# them keeps every wire and counts as no change.
 proc cell_state {} {
   global block
   set state [dict create]
   foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set cell [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
+    dict set state [$inst getName] [list $cell [$inst getLocation] [$inst getOrient]]
   }
   return $state
 }
@@ -89,13 +97,11 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
     global_route -start_incremental
   }
   keep_port_nets
-  if {[info exists eco_max_fanout]} {
-    set_max_fanout $eco_max_fanout [current_design]
-  }
+  apply_routing_repair_settings
   repair_design {*}$slew_args
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
   # Legalization moves new and resized cells, and their neighbours a little where a row is full.
   # With every unchanged cell locked, it took hold buffers up to 96.6 um from where repair put them.

@@ -115,6 +115,7 @@ build/%/8_cts_repair.odb: FORCE build/%/7_cts.odb flow/cts_repair.tcl $$(common_
 # GLOBAL ROUTE
 # The stage fails on overflow, and its congestion report stays in build/LEVEL/reports.
 build/%/9_global_route.odb: FORCE build/%/8_cts_repair.odb flow/global_route.tcl flow/%/routing.tcl \
+                            flow/repair_settings.tcl \
                             $$(common_$$*)
 	$(call run_stage,$*,flow/global_route.tcl,9_global_route)
 
@@ -127,6 +128,7 @@ build/%/10_detail_route.odb: FORCE build/%/9_global_route.odb flow/detail_route.
 # or every net where the level's ECO settings ask for a full route. A level without a miss keeps its
 # routing.
 build/%/11_eco.odb: FORCE build/%/10_detail_route.odb flow/eco.tcl flow/extract.tcl flow/%/routing.tcl \
+                    flow/repair_settings.tcl \
                     flow/%/eco_settings.tcl \
                     $$(common_$$*)
 	$(call run_stage,$*,flow/eco.tcl,11_eco)

@@ -7,7 +7,9 @@ set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 file mkdir build/$level/reports
 source flow/$level/routing.tcl
+source flow/repair_settings.tcl
 set slew_args [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
+apply_routing_repair_settings
 
 # CLOCK SINKS FAR FROM THEIR LEAF
 # Where the level sets a reach, each register farther than that from its leaf buffer moves, before
