@@ -24,7 +24,7 @@ own_channel_um := 12
 # INPUTS
 own_levels := fec_phy fec_tile
 own_checks_fec_phy := clock_insertion hold_buffers vt_share floor_metrics scan_shift
-own_checks_fec_tile := flat_timing clock_insertion offsets hold_buffers vt_share floor_metrics scan_shift
+own_checks_fec_tile := flat_timing clock_insertion offsets hold_buffers vt_share floor_metrics scan_shift bursts
 # A level is checked once its routed database exists. Sign-off's own netlist and parasitics are
 # read where its run is newer than that database, and the flow's otherwise.
 own_routed = $(foreach level,$(own_levels),$(if $(wildcard build/$(level)/12_route_check.odb),$(level)))
@@ -111,6 +111,13 @@ own-fec_tile-scan_shift:
 	$(call own_run,fec_tile,scan_shift,$(own_python) scripts/own/scan_shift.py --level fec_tile \
 	  --netlists $(call own_netlist,fec_tile) $(call own_netlist,fec_phy) \
 	  --reports build/fec_tile/logs/5_global_place.log build/fec_phy/logs/5_global_place.log --out build/own/fec_tile)
+
+# BURSTS
+# The tile bench's burst runs on both final netlists, with cells from the kit's Liberty. The build
+# takes most of the time (about 8 minutes on 3 cores), each run seconds.
+own-fec_tile-bursts:
+	$(call own_run,fec_tile,bursts,$(own_python) scripts/own/bursts.py --tile-netlist $(call own_netlist,fec_tile) \
+	  --phy-netlist $(call own_netlist,fec_phy) --jobs 3 --out build/own/fec_tile)
 
 # TILE BEFORE ROUTING
 # Until the tile is routed, the checks that its stage already decides run on that stage's database
