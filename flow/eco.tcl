@@ -8,7 +8,10 @@ source flow/$level/routing.tcl
 source flow/$level/eco_settings.tcl
 source flow/repair_settings.tcl
 set slew_args [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
-set full_route [expr {[info exists eco_full_route] && $eco_full_route}]
+set route_mode [expr {[info exists eco_route] ? $eco_route : "incremental"}]
+if {$route_mode ni {incremental guides global}} {
+  error "eco_route $route_mode: not incremental, guides or global"
+}
 set setup_args [expr {[info exists eco_setup_args] ? $eco_setup_args : {}}]
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin $hold_margin
@@ -93,7 +96,7 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   remove_fillers
   set before [cell_state]
   set pins_before [net_pins]
-  if {!$full_route} {
+  if {$route_mode ne "global"} {
     global_route -start_incremental
   }
   keep_port_nets
@@ -138,25 +141,35 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
       incr removed
     }
   }
-  if {$full_route} {
-    # A FULL ROUTE
-    # Every wire goes, and the repaired netlist is routed again from global routing on, as the routing
-    # stages did, with the fill in place first. Run R3c's incremental route left 972 markers after 60
-    # passes and took the queue's setup from +20.5 ps (repair's own figure) to -42.2 ps and column 6's
-    # transmit nets from under the limit to 395 ps of slew, where the full route of the same placement
-    # had ended at 0 markers.
-    set rerouted 0
+  # ROUTING
+  # incremental: the touched nets lose their wires and are routed into the old wiring.
+  # guides: the touched nets are routed globally into the old guides, then every wire goes and the
+  # detailed router builds the whole layout again on those guides, with the fill in place first.
+  # global: every wire goes, and the netlist is routed again from global routing on.
+  set cleared 0
+  if {$route_mode ne "global"} {
+    dict for {name net} $touched {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
+  }
+  if {$route_mode ne "incremental"} {
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        incr cleared
       }
     }
-    puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
-      [dict size $touched] nets touched; every wire cleared ($rerouted) for a full route"
     filler_placement $fill_masters
     check_placement -verbose
     global_connect
+  }
+  puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
+    [dict size $touched] nets touched, $cleared wires cleared ($route_mode route)"
+  if {$route_mode eq "global"} {
     if {![info exists routing_adjustments]} {
       set routing_adjustments [list $signal_layers 0.25]
     }
@@ -165,22 +178,10 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
     }
     pin_access
     global_route -congestion_report_file build/$level/reports/congestion_eco.rpt
-  } else {
-    set rerouted 0
-    dict for {name net} $touched {
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-    puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
-      [dict size $touched] nets touched, $rerouted wires cleared"
-
-    # ROUTING
-    # Should the router still stop on a pin without an access point (DRT-1231), the nets of that pin's
-    # cell lose their wires too and the router runs again, six times at most.
-    global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
   }
+
+  # Should the router stop on a pin without an access point (DRT-1231), the nets of that pin's cell
+  # lose their wires too and the router runs again, six times at most.
   # The router's messages go to a file as well, since its error names the pin only there.
   set router_log build/$level/reports/eco_route.log
   for {set attempt 1} {1} {incr attempt} {
@@ -217,9 +218,9 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   }
 
   # FILL
-  # The masters that the routing stage filled with, taken from the fill just removed. A full route
-  # placed them before routing.
-  if {!$full_route} {
+  # The masters that the routing stage filled with, taken from the fill just removed. The other two
+  # modes placed them before routing.
+  if {$route_mode eq "incremental"} {
     filler_placement $fill_masters
   }
   check_placement -verbose

@@ -1,12 +1,15 @@
 # ECO SETTINGS
 # Read by the ECO stage only.
 
-# The ECO routes only the nets that repair touched, into the old wiring (eco_full_route 0). Run R3d
-# set it to 1 with a fanout limit of 40: repair split the transmit path's select nets on the extracted
-# wires, judged every new net on wire-load models (EST-0027), and the full route of the repaired
-# netlist then read -68.8 ps of setup and over 400 slew misses (up to 457 ps), against -42.2 ps and 51
-# misses for R3c's incremental route.
-set eco_full_route 0
+# Routing after the repair: incremental (the touched nets into the old wiring), guides (the touched
+# nets into the old global routes, then a detailed route of the whole layout on them) or global (a new
+# global route as well). Run R3e's incremental route stopped twice on DRT-1231 at scan enable pins of
+# cells that the repair had not touched (g_column[2].u_delay_buffer/written[90], then
+# u_reg_block/counter[1][400]), and each retry left more markers than the pass before it (3,802 and 868,
+# then 4,688 and 1,742); R3c's ended at 972 markers after 60 passes. The routing stage's detailed route
+# of the same guides reached 0 markers in 69 minutes. Run R3d's global mode judged its new nets on
+# wire-load models and read -68.8 ps and over 400 slew misses after the new global route.
+set eco_route guides
 
 # Setup repair keeps to moves that leave every net in place (sizing, threshold voltage, pin swaps), so
 # that it judges each path on the extracted wires that the route keeps. In run R3c the ECO's setup
