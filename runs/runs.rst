@@ -184,3 +184,27 @@ figure. Each run has its own record in this folder.
      - the ECO's full route: 0 markers
      - not measured
      - closure_r5.rst
+   * - R3e (global and detailed route)
+     - 53da324
+     - fec_tile
+     - global route from R3b's tree with a fanout limit of 64 and scan flop sizes; detailed route
+     - -48.9 before / +6.0 after repair; -9.4 extracted before the ECO
+     - -20.2 extracted before the ECO
+     - +12.2 after repair; +6.5 extracted
+     - 0 after repair
+     - detailed route: 0 markers (69 minutes)
+     - not measured
+     - closure_r6.rst
+   * - R3e (ECO, sign-off)
+     - 8632558
+     - fec_tile
+     - ECO with sizing-only setup repair and a detailed route of the whole layout on the old guides;
+       route check, GDS, ``signoff run --record``: SIGNOFF FAIL (26 passed; slew and clock slew
+       open, stale pending rows failed)
+     - +14.4 after the ECO (sign-off +14.7)
+     - 0
+     - +7.8 after the ECO (sign-off +7.8)
+     - 0
+     - the ECO's route: 0 markers (75 minutes); sign-off drc passed
+     - 9,043.1 (sign-off)
+     - closure_r6.rst

@@ -18,20 +18,18 @@ that of commit 16a4ef8, unchanged since.
 - **fec_phy is signed off**: `signoff run signoff/fec_phy.toml --record` gave SIGNOFF PASS on the routed
   partition of run R3 (flow of commit 24d425f), recorded in runs/signoff.csv, and every own script
   passes on it (runs/closure_r3.rst).
-- **fec_tile is not signed off.** Run R3b (flow of commit 4a55f6a) routed the tile with the fixes of
-  each class of run R2's misses and took it through its ECO, route check, GDS and `signoff run
-  signoff/fec_tile.toml --record`: SIGNOFF FAIL with 25 checks passed and slew as the only miss. Setup
-  +10.0 ps at SS, hold +13.8 ps at FF, static IR 1.37%, every port with a buffer of the tile's own, DRC
-  and LVS clean, and the gate-level bench 24 of 24. Slew is over 320 ps on 49 pins at SS (35 at FF,
-  24 at TT), and the clock slew at TT is 80.9 ps on 4 queue flops against 60 ps; these stay in
-  signoff/pending with their cause (runs/closure_r4.rst). Two later runs on the flow as committed now
-  did not do better: R3c (6ce3ef4) moved the far clock sinks (R3b's four clock-slew pins pass) but its
-  ECO left setup at -42.2 ps, 51 slew pins and 10 other clock-slew pins; R3d (45f677d) routed the
-  repaired netlist again in full and came out worse (-68.8 ps, over 400 slew pins), so the ECO's
-  settings are back to R3c's (runs/closure_r5.rst). The committed flow therefore rebuilds a tile of
-  the R3c kind, not R3b.
+- **fec_tile is not signed off.** Run R3e (flow of commit 8632558) routed the tile again from global
+  routing, with nets of more than 64 loads split and the scan flops free for sizing before routing, an
+  ECO whose setup repair only sizes, and a detailed route of the whole layout on the old global routes
+  after it. `signoff run signoff/fec_tile.toml --record` gave SIGNOFF FAIL with 26 checks passed:
+  setup +14.7 ps at SS, hold +7.8 ps at FF, static IR 1.38%, DRC and LVS clean, the gate-level bench 24
+  of 24. Slew is over its limit on 3 pins at SS (1 at TT, none at FF), on two nets that the ECO's
+  electrical repair made, and clock slew at TT is 71.5 ps on 10 pins of one leaf net against 60 ps.
+  Both stay in signoff/pending with their cause; the run's other two failures were pending rows that
+  nothing fails under any more, removed since (runs/closure_r6.rst). Our own scripts, the views and the
+  netlist burst run below are from run R3b and R3d unless the table names R3e.
 
-![fec_tile routed in run R3b, after its ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them](doc/images/fec_tile_routed_small.png)
+![fec_tile routed in run R3e, after its ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them](doc/images/fec_tile_routed_small.png)
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -55,20 +53,20 @@ that of commit 16a4ef8, unchanged since.
 | starting utilization, fec_phy / fec_tile | 58% / 52%, 2 points | 60.0% (R3) / 50.9% (R3b) | own floor_metrics, R3 24d425f / R3b 4a55f6a |
 | channels between partitions | at most 12 um | 2.16 um | own floor_metrics, R3b, 4a55f6a |
 | SLVT share of cells, fec_phy | at most 32% | 0% | own vt_share, R3, 24d425f |
-| routed setup slack at SS / hold at FF, fec_tile (its views of fec_phy) | at least 0 | +10.0 ps / +13.8 ps | signoff, R3b, 4a55f6a |
-| slew at every pin, fec_tile | 320 ps | 49 pins over at SS, worst 426.7 ps (fails; 24 at TT, 35 at FF) | signoff, R3b, 4a55f6a |
-| clock slew at TT, fec_tile | 60 ps | 80.9 ps on 4 of 8,986 pins (fails) | signoff, R3b, 4a55f6a |
-| a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R3b, 4a55f6a |
-| gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24, bursts as on the RTL | signoff gatesim, R3b, 4a55f6a |
+| routed setup slack at SS / hold at FF, fec_tile (its views of fec_phy) | at least 0 | +14.7 ps / +7.8 ps | signoff, R3e, 8632558 |
+| slew at every pin, fec_tile | 320 ps (150 ps at a partition pin) | 3 pins over at SS, worst 356.1 ps and 186.9 ps at a partition pin (fails; 1 at TT, 0 at FF) | signoff, R3e, 8632558 |
+| clock slew at TT, fec_tile | 60 ps | 71.5 ps on 10 of 8,986 pins (fails) | signoff, R3e, 8632558 |
+| a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R3e, 8632558 |
+| gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24 | signoff gatesim, R3e, 8632558 |
 | flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | +6.7 ps / +5.5 ps | own flat_timing, R3b, 4a55f6a |
 | core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 444.4 ps / 99.0 ps | own clock_insertion, R3b, 4a55f6a |
 | rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.4 / 11.5 ps, 127.2 / 40.7 ps | own clock_insertion, R3b, 4a55f6a |
 | scheduled offsets | within 120 ps | none scheduled (36,215 sinks checked) | own offsets, R3b, 4a55f6a |
 | hold-buffer area, fec_tile top | at most 10% | 4.45% (3,996 buffers) | own hold_buffers of 6ce3ef4 on R3b (flow 4a55f6a) |
 | SLVT share of cells, fec_tile top | at most 32% | 0.4% | own vt_share, R3b, 4a55f6a |
-| static IR drop, fec_tile | 2% | 1.37% VDD, 1.29% VSS | signoff, R3b, 4a55f6a |
-| power on the workload, whole tile (TT) | none | 168.5 mW (estimate: typical-only SRAM model) | signoff, R3b, 4a55f6a |
-| die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R3b, 4a55f6a |
+| static IR drop, fec_tile | 2% | 1.27% VDD, 1.38% VSS | signoff, R3e, 8632558 |
+| power on the workload, whole tile (TT) | none | 168.4 mW (estimate: typical-only SRAM model) | signoff, R3e, 8632558 |
+| die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R3e, 8632558 |
 | scan shift through every chain, tile with partitions | all chains | 84 of 84 chains, 36,234 flops, longest 470 | own scan_shift, R3b, 4a55f6a |
 
 Cell counts at synthesis: fec_phy 20,296 (20,000 planned), the tile's top 52,496 (18,000 planned; the
@@ -122,32 +120,28 @@ tile's misses are listed under Open items.
 
 ## Open items
 
-signoff/pending lists every failing sign-off item with its figure, as of run R3b at the tile
-(runs/closure_r4.rst), the best sign-off of the tile so far, and the figures of the newest sign-off
-run, R3c (electrical, slack and clocks only), including its setup miss of -42.2 ps, which R3b met.
-In short:
+signoff/pending lists every failing sign-off item with its figure, as of run R3e at the tile
+(runs/closure_r6.rst), the best sign-off of the tile so far. In short:
 
-- Slew at the tile: 49 pins over 320 ps at SS (worst 426.7 ps at g_column[3].u_patch/_0816_/A), 24 at
-  TT and 35 at FF. Three attempts (R3b, R3c, R3d; runs/closure_r5.rst) have not closed it. Before any
-  ECO, the misses sit on the transmit path's select nets of about a hundred loads, whose extracted slew
-  is twice what repair sees at global routing; each ECO so far has moved the misses, since its repair
-  judges the nets it makes on wire-load models (EST-0027). Next, not run: split those nets in the
-  global-routing stage's repair, and give the ECO's repair routed estimates for its new nets.
-- Clock slew at the tile: 80.9 ps at TT on 4 registers 26 to 35 um from their leaf buffers (R3b). From
-  commit 6ce3ef4 global routing moves such registers to a nearer leaf; in R3c those four passed and
-  ten registers on one other leaf net of the queue read up to 67.3 ps after the ECO.
-- The worst setup path on the extracted wires, in the queue (pool_picked to pool_head), misses by
-  about 15 ps before every ECO: an SDFHx1 start with 12 loads, 46 ps of adverse skew and a hold buffer
-  on a shared segment. The ECO has mended it in R3b only.
-- The ECO's router stops on pins without an access point (DRT-1231) in R3b and R3c, each stop costing
-  a pass over the whole die, and ends with markers of its own count (2,274 in R3b, 972 in R3c;
-  sign-off's DRC deck passed R3b's GDS with 0).
+- Slew at the tile: 3 pins over their limit at SS (g_phy[2].u_phy/cfg_rx_enable 186.9 ps against the
+  partition pin's 150 ps, place7197/A 356.1 ps), 1 at TT, none at FF. The misses sit on two nets that
+  the ECO's electrical repair made, a BUFx2 in the middle of a 100 um wire, judged on wire-load models
+  (EST-0027) because the ECO reads the extraction with no estimate behind it. Four attempts (R3b, R3c,
+  R3d, R3e; runs/closure_r5.rst, runs/closure_r6.rst) have not closed it; R3e took it from 49 pins to 3.
+  Next, not run: give the ECO's repair a wire on every net it makes, or limit its electrical repair to
+  sizing.
+- Clock slew at the tile: 71.5 ps at TT on 10 registers of one leaf net of the queue
+  (clknet_leaf_52_core_clk), which read about 50 ps in R3b and 67.3 ps in R3c. Its BUFx8 stands between
+  two groups of five registers 11 to 16 um away on either side. Next, not run: a leaf for each group.
+- The ECO's incremental route stops on pins without an access point (DRT-1231) at cells that repair
+  did not touch, and does not converge (R3b, R3c, R3e). The tile's ECO now routes the whole layout
+  again on the old global routes (75 minutes, 0 markers in R3e).
 - No clean-checkout `make signoff` has run to its end: one from commit 2aebb31 repeated the partition
   byte for byte and the tile through global route, and was stopped before the tile's detailed route
   for memory. The tile's detailed placement mirrored one cell differently from identical inputs, so
   a rebuild of the tile does not repeat R3b exactly. A full rebuild takes most of a session (the
   tile's tree repair about 1 hour 45 minutes, its detailed route about 75 minutes).
-- A gate-level burst run with the partitions' routed netlists: sign-off simulates a hardened block as
-  its RTL, and no run of our own was written.
+- The burst runs on both levels' netlists (own check bursts) ran on R3d's tile netlist and R3's
+  partition (runs/bench_bursts_netlist.rst), not yet on R3e's.
 - Mutant survivors (tile 108, partition 13, 23, 92, 94, 103 and 108), each with its reason in
   runs/bench_mutants.rst. Tile 28 is caught since 8937aee.
