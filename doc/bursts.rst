@@ -30,7 +30,9 @@ Measured bursts
 We ran the specification's burst cases and two overloads through the tile's testbench on the RTL of
 commit 8937aee (run B3, "burst runs on the RTL" in the run records). Waits, occupancy and slack come from the bench's
 cycle model of the queue, which agreed with link_rx on every codeword of every run. Figures are in core
-cycles. The final netlists have not been simulated yet.
+cycles. The same three bench runs (sustained, burst, workload) on the final netlists of run R3e, the
+tile's netlist with its eight partitions as their routed netlist and cells from the kit's Liberty, gave
+the same figures in every column (own check bursts, run B4, "burst runs on the final netlists").
 
 .. list-table::
    :header-rows: 1

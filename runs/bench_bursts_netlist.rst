@@ -12,6 +12,22 @@ build/own/fec_tile/bursts.txt.
 Netlists
 --------
 
+The check ran twice. First on R3d's tile, as below, while it was written; then within ``make
+own-checks`` on run R3e (flow of commit 8632558), on sign-off's netlist of R3e's tile (written
+2026-12-26 12:26, md5 26e6b00d288708afe5af2887de82203a) and the same partition netlist, where all three
+runs passed with the same table (sustained 3.1 s, burst 9.0 s, workload 5.1 s):
+
+.. code-block:: text
+
+   run             sent  corrected  uncorrectable  decode    longest write  deepest queue  interval
+   sustained       720   720        0              15 to 16  23             2 of 24        -
+   burst           150   150        0              15 to 16  78             16 of 24       -
+   burst overflow  147   129        18             15 to 16  112            24 of 24       -
+   workload        3200  1438       1762           15 to 16  109            24 of 24       4.00
+   PASS  fec_tile  bursts           3 of 3 runs pass on the netlists (sustained, burst, workload)
+
+The first run's netlists:
+
 .. list-table::
    :header-rows: 1
 

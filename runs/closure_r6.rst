@@ -211,9 +211,13 @@ What the misses point to, not run
 ---------------------------------
 
 - Slew: the three pins sit on nets that the ECO made, so the ECO's repair must see a wire on every net
-  it makes. A placement estimate taken before the extraction is read leaves the extracted nets as
-  they are and gives the new ones a wire; or the ECO's electrical repair can be limited to sizing, as
-  its setup repair is now.
+  it makes, or make none. A placement estimate taken before the extraction is read does not serve:
+  on R3e's detailed route, with ``estimate_parasitics -placement`` ahead of ``read_spef``, repair_design
+  stopped at once with ``[ERROR EST-0104] inconsistent parasitics state`` (a session of our own). What
+  remains is an electrical repair that only sizes the driver of each net over the limit, on the
+  extracted wires, as the setup repair does now. Before R3e's ECO only two pins were over the limit
+  (154.0 ps at the partition pin, 322.9 ps at place7125/A); whether sizing their drivers alone brings
+  them under was not tried.
 - Clock slew: the ten registers hang on one leaf net of the queue, and read about 50 ps in R3b. No
   register was moved onto that leaf. On sign-off's TT extraction (a session of our own):
 

@@ -26,8 +26,7 @@ that of commit 16a4ef8, unchanged since.
   of 24. Slew is over its limit on 3 pins at SS (1 at TT, none at FF), on two nets that the ECO's
   electrical repair made, and clock slew at TT is 71.5 ps on 10 pins of one leaf net against 60 ps.
   Both stay in signoff/pending with their cause; the run's other two failures were pending rows that
-  nothing fails under any more, removed since (runs/closure_r6.rst). Our own scripts, the views and the
-  netlist burst run below are from run R3b and R3d unless the table names R3e.
+  nothing fails under any more, removed since (runs/closure_r6.rst). Every own script passes on R3e.
 
 ![fec_tile routed in run R3e, after its ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them](doc/images/fec_tile_routed_small.png)
 
@@ -37,6 +36,7 @@ that of commit 16a4ef8, unchanged since.
 | burst: 3 codewords in error on 8 phys at once | all corrected | 150 of 150 | bench burst, 8937aee (runs/bench_bursts.rst) |
 | sustained errors on 3 phys | all corrected | 720 of 720 | bench sustained, 8937aee |
 | queue overflow: dropped codewords marked and counted | every drop | 18 of 18 | bench burst, 8937aee |
+| burst runs on both levels' final netlists (sustained, burst, workload) | every run passes | 3 of 3, figures as on the RTL | own bursts, R3e, 8632558 (runs/bench_bursts_netlist.rst) |
 | decode from syndrome to correction write, no wait | at most 16 cycles | 15 to 16 | bench model, 8937aee |
 | mutants caught, fec_tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, 8937aee |
 | mutants caught, fec_phy | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff mutants, 8937aee |
@@ -58,16 +58,16 @@ that of commit 16a4ef8, unchanged since.
 | clock slew at TT, fec_tile | 60 ps | 71.5 ps on 10 of 8,986 pins (fails) | signoff, R3e, 8632558 |
 | a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R3e, 8632558 |
 | gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24 | signoff gatesim, R3e, 8632558 |
-| flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | +6.7 ps / +5.5 ps | own flat_timing, R3b, 4a55f6a |
-| core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 444.4 ps / 99.0 ps | own clock_insertion, R3b, 4a55f6a |
-| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.4 / 11.5 ps, 127.2 / 40.7 ps | own clock_insertion, R3b, 4a55f6a |
-| scheduled offsets | within 120 ps | none scheduled (36,215 sinks checked) | own offsets, R3b, 4a55f6a |
-| hold-buffer area, fec_tile top | at most 10% | 4.45% (3,996 buffers) | own hold_buffers of 6ce3ef4 on R3b (flow 4a55f6a) |
-| SLVT share of cells, fec_tile top | at most 32% | 0.4% | own vt_share, R3b, 4a55f6a |
+| flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | +19.1 ps / +1.5 ps | own flat_timing, R3e, 8632558 |
+| core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 443.4 ps / 96.3 ps | own clock_insertion, R3e, 8632558 |
+| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.7 / 11.5 ps, 127.2 / 40.7 ps | own clock_insertion, R3e, 8632558 |
+| scheduled offsets | within 120 ps | none scheduled (36,215 sinks checked) | own offsets, R3e, 8632558 |
+| hold-buffer area, fec_tile top | at most 10% | 4.26% (3,828 buffers) | own hold_buffers, R3e, 8632558 |
+| SLVT share of cells, fec_tile top | at most 32% | 0.5% | own vt_share, R3e, 8632558 |
 | static IR drop, fec_tile | 2% | 1.27% VDD, 1.38% VSS | signoff, R3e, 8632558 |
 | power on the workload, whole tile (TT) | none | 168.4 mW (estimate: typical-only SRAM model) | signoff, R3e, 8632558 |
 | die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R3e, 8632558 |
-| scan shift through every chain, tile with partitions | all chains | 84 of 84 chains, 36,234 flops, longest 470 | own scan_shift, R3b, 4a55f6a |
+| scan shift through every chain, tile with partitions | all chains | 84 of 84 chains, 36,234 flops, longest 470 | own scan_shift, R3e, 8632558 |
 
 Cell counts at synthesis: fec_phy 20,296 (20,000 planned), the tile's top 52,496 (18,000 planned; the
 plan is corrected in doc/plan.rst, section Cell counts).
@@ -141,7 +141,5 @@ signoff/pending lists every failing sign-off item with its figure, as of run R3e
   for memory. The tile's detailed placement mirrored one cell differently from identical inputs, so
   a rebuild of the tile does not repeat R3b exactly. A full rebuild takes most of a session (the
   tile's tree repair about 1 hour 45 minutes, its detailed route about 75 minutes).
-- The burst runs on both levels' netlists (own check bursts) ran on R3d's tile netlist and R3's
-  partition (runs/bench_bursts_netlist.rst), not yet on R3e's.
 - Mutant survivors (tile 108, partition 13, 23, 92, 94, 103 and 108), each with its reason in
   runs/bench_mutants.rst. Tile 28 is caught since 8937aee.
