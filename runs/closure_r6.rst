@@ -216,8 +216,20 @@ What the misses point to, not run
   stopped at once with ``[ERROR EST-0104] inconsistent parasitics state`` (a session of our own). What
   remains is an electrical repair that only sizes the driver of each net over the limit, on the
   extracted wires, as the setup repair does now. Before R3e's ECO only two pins were over the limit
-  (154.0 ps at the partition pin, 322.9 ps at place7125/A); whether sizing their drivers alone brings
-  them under was not tried.
+  (154.0 ps at the partition pin, 322.9 ps at place7125/A). Sizing each driver on the extracted wires
+  of R3e's detailed route (a session of our own, SS):
+
+  .. code-block:: text
+
+     PIN g_phy[2].u_phy/cfg_rx_enable slew 154.0 net net7241 driver place7241 BUFx24 loads 1 span 113.0
+       BUFx4 215.9   BUFx6f 185.1   BUFx8 175.4   BUFx12f 161.6   BUFx16f 157.1
+     PIN place7125/A slew 322.9 net net7126 driver place7126 BUFx2 loads 2 span 100.5
+       BUFx4 213.1   BUFx6f 180.4   BUFx8 169.0   BUFx12f 154.8   BUFx16f 149.6
+
+  Sizing closes the second. The first is a single wire of 113 um from a BUFx24 to the partition's
+  pin, whose limit is 150 ps: only a repeater on that wire closes it, and global routing's repair,
+  which saw it under its margin, must place one there (a wire-length limit in that repair, or a larger
+  margin at the partitions' pins).
 - Clock slew: the ten registers hang on one leaf net of the queue, and read about 50 ps in R3b. No
   register was moved onto that leaf. On sign-off's TT extraction (a session of our own):
 

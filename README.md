@@ -109,7 +109,7 @@ from the checked routed databases: GDS, LEF, Liberty at SS, TT and FF (one corne
 SDC without set_driving_cell), the netlist, SPEF for each corner (the kit has one set of extraction
 rules, so the three files hold one extraction), and the SDC of both modes as the timer resolved it.
 Nothing generated is committed. A view that cannot be written fails the target. `make views` built
-all 22 files from the partition of run R3 and the tile of run R3b (the tile is not signed off). The
+all 22 files from the partition of run R3 and the tile of run R3e (the tile is not signed off). The
 notes for chip integration are in doc/integration.rst.
 
 ## Release
@@ -128,8 +128,9 @@ signoff/pending lists every failing sign-off item with its figure, as of run R3e
   the ECO's electrical repair made, a BUFx2 in the middle of a 100 um wire, judged on wire-load models
   (EST-0027) because the ECO reads the extraction with no estimate behind it. Four attempts (R3b, R3c,
   R3d, R3e; runs/closure_r5.rst, runs/closure_r6.rst) have not closed it; R3e took it from 49 pins to 3.
-  Next, not run: give the ECO's repair a wire on every net it makes, or limit its electrical repair to
-  sizing.
+  Next, not run: a repeater on the 113 um wire to the partition's pin from global routing's repair (no
+  driver size brings it under 150 ps), and an ECO whose electrical repair only sizes drivers, which
+  closes the other net on the extracted wires.
 - Clock slew at the tile: 71.5 ps at TT on 10 registers of one leaf net of the queue
   (clknet_leaf_52_core_clk), which read about 50 ps in R3b and 67.3 ps in R3c. Its BUFx8 stands between
   two groups of five registers 11 to 16 um away on either side. Next, not run: a leaf for each group.
