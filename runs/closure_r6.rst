@@ -13,7 +13,7 @@ The causes, as read on R3c's routed database
 We read R3c's detailed route (before its ECO) with the extraction that its ECO had written, at SS, in
 timing sessions of our own.
 
-Slew. Only two nets of more than one load were over the limit at SS before the ECO:
+Slew. Only two nets were over the limit at SS before the ECO:
 
 .. code-block:: text
 
@@ -242,6 +242,10 @@ What the misses point to, not run
 
   The buffer stands between two groups 11 to 16 um away on either side, under the 20 um reach at which
   global routing moves a register. A leaf for each group, or a shorter reach, is what this points to.
+  Global routing's sink moves alone, run on the tree's repaired database with a reach of 14 um (a
+  session of our own that stops before routing), moved 96 registers and kept 23, among them all ten of
+  this leaf, each to a leaf 4.0 to 6.9 um away (12 um: 126 moved, 38 kept). Routing and sign-off with
+  that reach were not run.
 
 Not run: our own scripts, make views and the netlist burst run on R3e, and a make signoff from a
 clean checkout.
