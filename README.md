@@ -86,8 +86,8 @@ The test command, which CI runs:
 It checks the reference model and its generated vectors, runs the unit benches, the four-state check,
 `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` at both levels, the
 partition's flow through global placement with its constraint and floorplan checks, and
-`signoff run --early` at both levels. It took 18 minutes from a clean clone with an empty HOME at
-commit a66993c.
+`signoff run --early` at both levels. It took 15 minutes from a clean clone with an empty HOME at
+commit 5fdf905.
 
 Other targets:
 
