@@ -249,3 +249,27 @@ What the misses point to, not run
 
 Not run: our own scripts, make views and the netlist burst run on R3e, and a make signoff from a
 clean checkout.
+
+A global route for the next run
+-------------------------------
+
+One run of the global-routing stage alone (a copy of flow/global_route.tcl with its outputs in a
+scratch folder, so the flow and the build are unchanged) tried both next steps at once on the same
+repaired tree: a reach of 14 um for the clock sinks, and a wire-length limit of 80 um in the first
+electrical repair, for the 113 um wire to partition 2's pin.
+
+.. code-block:: text
+
+   Clock sinks beyond 14.0 um of their leaf: 96 moved, 23 kept
+   AFTER GLOBAL ROUTE        worst slack max -61.3   min -8.0      (R3e: -48.9 / -5.7)
+   [WARNING RSZ-0065] max wire length less than 151u increases wire delays.
+   [INFO RSZ-0037] Found 861 long wires.
+   [INFO RSZ-0038] Inserted 1146 buffers in 953 nets.
+   [INFO RSZ-0032] Inserted 88 hold buffers.
+   AFTER REPAIR              worst slack max 16.3    min 9.6       (R3e: +6.0 / +12.2)
+   Total overflow 0 in the first global route
+
+Timing at global routing is better than R3e's, but the limit buffered 953 nets to reach the one that
+needs it, and the tool warns that a limit under 151 um adds wire delay. A limit for the partitions'
+input pins alone (their 150 ps slew limit, against 320 ps elsewhere) would be the narrower fix.
+Detailed routing and sign-off were not run on it.
