@@ -836,8 +836,13 @@ from LVT buffers (BUFx4 to BUFx12), and our own steps add the rest:
   of them stacked at the root were the tile's worst static drop (2.18% in run R2).
 - The trunk nets (between tree buffers, gates, delay buffers and partition pins) take a non-default rule of
   double width and spacing, so that their routed delay stays near the estimate. Leaf nets keep the
-  default rule. The global router routes the clock nets first, and the ECO stage reroutes no net that it
-  did not change, so the trees keep their wires.
+  default rule. The global router routes the clock nets first.
+- Before global routing, a register more than 14 um from its leaf buffer moves to the nearest leaf buffer of
+  the same tree within that reach whose output arrives within 10 ps of its own leaf's at SS (two such
+  registers a leaf at most). The tree builder's clusters left registers up to 35 um from their leaf, and a
+  leaf with ten registers 11 to 16 um from it read 71.5 ps of clock slew at TT in run R3e.
+- The tile's ECO routes the whole layout again on the global routes that it keeps (only the nets that it
+  changed are routed globally again), so the trees keep their global routes, not their wires.
 
 Skew is balanced over all core sinks together, SRAMs and partition flops included, and is judged by flat
 timing, since sign-off at one level sees only that level's registers.

@@ -7,7 +7,12 @@ file mkdir build/$level/reports
 source flow/$level/routing.tcl
 source flow/$level/eco_settings.tcl
 source flow/repair_settings.tcl
-set slew_args [expr {[info exists repair_slew_margin] ? [list -slew_margin $repair_slew_margin] : {}}]
+if {![info exists eco_slew_target]} {
+  set eco_slew_target 0.92
+}
+if {![info exists eco_pin_buffer]} {
+  set eco_pin_buffer BUFx4_ASAP7_75t_R
+}
 set route_mode [expr {[info exists eco_route] ? $eco_route : "incremental"}]
 if {$route_mode ni {incremental guides global}} {
   error "eco_route $route_mode: not incremental, guides or global"
@@ -73,6 +78,156 @@ proc net_pins {} {
   return $pins
 }
 
+# Removes the wires of the given signal nets; returns how many it removed.
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# ELECTRICAL REPAIR ON EXTRACTED WIRES
+# repair_design judges every net on wire-load models once the extraction is loaded (EST-0027): in run
+# R3e it saw 29 slew misses where the extraction had 2, and put BUFx2s in the middle of 100 um wires,
+# whose nets then read up to 356.1 ps against 320 ps in sign-off. This repair reads the extracted
+# wires instead. For each net with a pin over its slew limit, the driver steps up through the larger
+# sizes of its own cell family and threshold voltage, and keeps the first that brings every pin of the
+# net under the target share of its limit. A net that no size mends and that ends at a partition's
+# input (a 150 ps limit) gets a buffer at that pin, so that the long wire ends at a cell input with
+# the cells' 320 ps. Any other net is left as it is and named.
+
+# The pins over their slew limit, by net, from the timer's report at the loaded corners.
+proc slew_violators {report} {
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit slew]} {
+      error "slew report $report: unparsed line '$line'"
+    }
+    set net [get_nets -of_objects [get_pins $name]]
+    dict lappend nets [get_full_name $net] [list $name $limit]
+  }
+  return $nets
+}
+
+# The largest share of its limit that any of the given pins reaches.
+proc worst_slew_share {limits} {
+  set worst 0.0
+  dict for {name limit} $limits {
+    set share [expr {[get_property [get_pins $name] slew_max] / $limit}]
+    if {$share > $worst} {
+      set worst $share
+    }
+  }
+  return $worst
+}
+
+# A cell that repair may pick: not barred, or freed by the routing stages' repair settings.
+proc eco_usable_cell {name} {
+  if {[info exists ::repair_scan_flop_sizes] && $::repair_scan_flop_sizes
+      && [regexp {^SDF[HL]x[234]_} $name]} {
+    return 1
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The larger sizes of a cell in its family and flavour, smallest first, from the same library.
+# (sta::find_equiv_cells stopped this OpenROAD with a segmentation fault.)
+proc larger_sizes {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(.+?)x[0-9]+(p[0-9]+)?f?_ASAP7_75t_(L|R|SL)$} $name -> family fraction flavour]} {
+    return {}
+  }
+  set library [get_name [get_property $lib_cell library]]
+  set area [get_property $lib_cell area]
+  set sizes [list]
+  foreach other [get_lib_cells $library/${family}x*_ASAP7_75t_$flavour] {
+    set other_name [get_name $other]
+    if {![regexp "^${family}x\[0-9\]+(p\[0-9\]+)?f?_ASAP7_75t_$flavour\$" $other_name]
+        || ![eco_usable_cell $other_name] || [get_property $other area] <= $area} {
+      continue
+    }
+    lappend sizes [list [get_property $other area] $other_name]
+  }
+  set names [list]
+  foreach size [lsort -real -index 0 $sizes] {
+    lappend names [lindex $size 1]
+  }
+  return $names
+}
+
+proc repair_slew_on_extraction {report target pin_buffer} {
+  set violators [slew_violators $report]
+  puts "ECO electrical repair: [dict size $violators] nets over their slew limit"
+  set sized 0
+  set buffered 0
+  set left 0
+  dict for {net pins} $violators {
+    set limits [dict create]
+    set partition_pins [list]
+    foreach pin $pins {
+      lassign $pin name limit
+      dict set limits $name $limit
+      if {[[[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster] isBlock]} {
+        lappend partition_pins $name
+      }
+    }
+    set before [worst_slew_share $limits]
+    set mended 0
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter direction==output]
+    if {[llength $driver] == 1} {
+      set cell [get_cells -of_objects $driver]
+      set original [get_lib_cells -of_objects $cell]
+      foreach size [larger_sizes $original] {
+        replace_cell $cell [lindex [get_lib_cells */$size] 0]
+        set share [worst_slew_share $limits]
+        if {$share <= $target} {
+          puts [format "  %s: driver %s from %s to %s, worst pin %.2f of its limit (was %.2f)" $net \
+            [get_full_name $cell] [get_name $original] $size $share $before]
+          set mended 1
+          incr sized
+          break
+        }
+      }
+      if {!$mended} {
+        replace_cell $cell [lindex [get_lib_cells */[get_name $original]] 0]
+      }
+    }
+    if {!$mended && [llength $partition_pins] > 0} {
+      foreach name $partition_pins {
+        set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        # Without a name of its own, insert_buffer stopped this OpenROAD with a segmentation fault.
+        insert_buffer -load_pins [get_pins $name] -buffer_cell $pin_buffer -location [list $x $y] \
+          -buffer_name eco_pin_buffer_$buffered -net_name eco_pin_net_$buffered
+        puts [format "  %s: %s at the partition pin %s (%.1f, %.1f), worst pin was %.2f of its limit" \
+          $net $pin_buffer $name $x $y $before]
+        incr buffered
+      }
+      set mended 1
+    }
+    if {!$mended} {
+      puts [format "  %s: not mended by sizing, worst pin %.2f of its limit" $net $before]
+      incr left
+    }
+  }
+  puts "ECO electrical repair: $sized drivers resized, $buffered partition pins buffered, $left nets left"
+}
+
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
@@ -101,7 +256,7 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   }
   keep_port_nets
   apply_routing_repair_settings
-  repair_design {*}$slew_args
+  repair_slew_on_extraction build/$level/reports/eco_slew.rpt $eco_slew_target $eco_pin_buffer
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -148,21 +303,11 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   # global: every wire goes, and the netlist is routed again from global routing on.
   set cleared 0
   if {$route_mode ne "global"} {
-    dict for {name net} $touched {
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
+    incr cleared [destroy_wires [dict values $touched]]
     global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
   }
   if {$route_mode ne "incremental"} {
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
+    incr cleared [destroy_wires [$block getNets]]
     filler_placement $fill_masters
     check_placement -verbose
     global_connect
@@ -208,12 +353,11 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
         error "ECO routing: no cell $cell_name for the pin without access"
       }
       puts "ECO: $cell_name/$pin has no access point; its nets are routed again (attempt $attempt)"
+      set nets [list]
       foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
+        lappend nets [$iterm getNet]
       }
+      destroy_wires $nets
     }
   }
 

@@ -12,7 +12,11 @@ set repair_slew_margin 15
 # buffer of the same tree. The tree builder's clusters left a few registers 26 to 35 um from their
 # leaf buffer, and those read 71 to 81 ps of clock slew at TT against 60 ps in run R3b
 # (u_syndrome_queue/pool_syndrome[608], 34.5 um, 80.9 ps); registers 14 to 17 um away read 50 ps.
-set clock_sink_reach 20
+# With a reach of 20 um, run R3e read 71.5 ps at TT on ten registers of one queue leaf that stand in
+# two groups 11 to 16 um west and east of their buffer (clknet_leaf_52_core_clk, 20.4 fF of wire). At
+# 14 um, the moves alone on the same repaired tree took all ten to leaves 4.0 to 6.9 um away (96
+# registers moved, 23 kept).
+set clock_sink_reach 14
 
 # Repair may resize scan flops (x1 to x4). The queue's setup paths start at SDFHx1 registers whose QN
 # drives 8 to 12 loads: in run R3c, u_syndrome_queue/pool_picked[0] gave 245 ps of slew and 159.5 ps
