@@ -27,10 +27,10 @@ tell them apart.
 Measured bursts
 ---------------
 
-We ran the specification's burst cases and two overloads through the tile's testbench on the RTL of
+The specification's burst cases and two overloads ran through the tile's testbench on the RTL of
 commit 8937aee (run B3, "burst runs on the RTL" in the run records). Waits, occupancy and slack come from the bench's
 cycle model of the queue, which agreed with link_rx on every codeword of every run. Figures are in core
-cycles. The same three bench runs (sustained, burst, workload) on the final netlists of run R3e, the
+cycles. The same three bench runs (sustained, burst, workload) on the final netlists of runs R3e and R3f, the
 tile's netlist with its eight partitions as their routed netlist and cells from the kit's Liberty, gave
 the same figures in every column (own check bursts, run B4, "burst runs on the final netlists").
 
@@ -76,5 +76,5 @@ the same figures in every column (own check bursts, run B4, "burst runs on the f
 In every run the decode without waiting took 15 cycles from the syndrome to the last masked write, or
 16 behind a block write, within the budget of 16. The engine's decode interval, measured in the
 workload run, is 4.00 cycles a codeword. The specification's worst burst, three codewords on all eight
-phys, filled at most 16 of the 24 entries in our runs. Six consecutive codewords on every phy are beyond
+phys, filled at most 16 of the 24 entries in these runs. Six consecutive codewords on every phy are beyond
 the queue, and there the excess is dropped and counted as above.

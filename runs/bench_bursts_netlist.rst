@@ -1,7 +1,7 @@
 B4: burst runs on the final netlists
 ====================================
 
-We ran the bench's three burst runs (test=sustained, test=burst and test=workload) on the final
+The bench's three burst runs (test=sustained, test=burst and test=workload) ran on the final
 netlists of both levels together, with ``make own-fec_tile-bursts``. The tile's netlist instantiates
 fec_phy eight times, and each instance is the partition's routed netlist, not its RTL. The 24
 fakeregfile_64x64 instances use the bench's SRAM model. Of the RTL only fec_pkg is compiled, because
@@ -12,10 +12,13 @@ build/own/fec_tile/bursts.txt.
 Netlists
 --------
 
-The check ran twice. First on R3d's tile, as below, while it was written; then within ``make
+The check ran three times. First on R3d's tile, as below, while it was written; then within ``make
 own-checks`` on run R3e (flow of commit 8632558), on sign-off's netlist of R3e's tile (written
 2026-12-26 12:26, md5 26e6b00d288708afe5af2887de82203a) and the same partition netlist, where all three
-runs passed with the same table (sustained 3.1 s, burst 9.0 s, workload 5.1 s):
+runs passed with the same table (sustained 3.1 s, burst 9.0 s, workload 5.1 s); and within ``make
+own-checks`` on run R3f (flow of commit af8aac4), on sign-off's netlist of R3f's tile (written
+2026-12-26 17:55, md5 b04471e2f2bcf726921881face7c18f5) and the same partition netlist, where all three
+runs passed with the same table again (sustained 3.5 s, burst 4.0 s, workload 3.7 s):
 
 .. code-block:: text
 
@@ -44,7 +47,7 @@ The first run's netlists:
      - 2026-12-25 15:09
      - eb658c57284a081b2aa6a2c232d4a03c
 
-Both were the current build's netlists when we ran: the tile's is that of run R3d (its route check of
+Both were the current build's netlists at the time of the run: the tile's is that of run R3d (its route check of
 2026-12-26 06:45, flow of commit 45f677d), the partition's that of run R3 (route check of 2026-12-25
 14:51). The tile's timing and slew differ from run to run, its logic does not. As in the other own checks,
 the target takes sign-off's copy of the partition's netlist because it is newer than the routed
@@ -63,13 +66,13 @@ Simulator and cell models
   that is open while CLK is low and holds ENA | SE, with GCLK as CLK and the latch. All 180 kinds of
   kit cells in the two netlists have a model.
 - The scan shift simulation gives every flop a 10 ps output delay against races on the zero-delay
-  clock tree. We added no such delay here, because Verilator settles the tree's buffers and gates
+  clock tree. No such delay is added here, because Verilator settles the tree's buffers and gates
   before the flops that they clock take new values. Every figure below agrees with the RTL.
 - The bench holds scan_en and scan_in at 0.
 - Each run starts with random values in every flop, SRAM word and bench variable
   (``+verilator+rand+reset+2``, seed 1), so only reset brings the netlist to a known state.
 
-We did not use Icarus. Version 13 does not compile the bench, because it rejects its unpacked
+Icarus is not used. Version 13 does not compile the bench, because it rejects its unpacked
 structs, its unpacked array parameters and a foreach over two indices. For scale, the Icarus scan
 shift simulation of the same two netlists takes about five minutes to compile and run its 502 shift
 cycles, while Verilator runs the sustained run's 10,151 core cycles in under 3 seconds.
@@ -158,7 +161,7 @@ results of "B3: burst runs on the RTL". The bench's queue model agreed with link
 Failures seen
 -------------
 
-We ran the script on two copies of the tile's netlist, each with one inverter replaced by a buffer,
+The script ran on two copies of the tile's netlist, each with one inverter replaced by a buffer,
 with its output in build/bursts_scratch/:
 
 .. list-table::
@@ -185,5 +188,5 @@ Not run
 - The simulation is two-state and has no delays, so it says nothing of timing or of unknown values.
   The four-state check after reset runs on the RTL, so unknown values in the netlists were not looked
   for.
-- We ran one random start (seed 1), while sign-off's gate-level runs use three random starts and one
+- One random start (seed 1) ran, while sign-off's gate-level runs use three random starts and one
   of all ones.

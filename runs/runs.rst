@@ -208,3 +208,26 @@ figure. Each run has its own record in this folder.
      - the ECO's route: 0 markers (75 minutes); sign-off drc passed
      - 9,043.1 (sign-off)
      - closure_r6.rst
+   * - R3f (global and detailed route)
+     - af8aac4
+     - fec_tile
+     - global route from R3b's tree with registers moved within 14 um of their leaf; detailed route
+     - -61.3 before / +16.2 after repair; -27.6 extracted before the ECO
+     - -62.0 extracted before the ECO
+     - +13.7 after repair; +6.5 extracted
+     - 0 after repair
+     - detailed route: 0 markers (69 minutes)
+     - not measured
+     - closure_r7.rst
+   * - R3f (ECO, sign-off)
+     - af8aac4
+     - fec_tile
+     - ECO whose electrical repair sizes drivers on the extracted wires; route check, GDS,
+       ``signoff run --record``: SIGNOFF FAIL (28 passed; 1 slew pin at SS and TT, OPEN with its TT rows back)
+     - +15.4 after the ECO (sign-off +15.1)
+     - 0
+     - +7.8 after the ECO (sign-off +7.8)
+     - 0
+     - the ECO's route: 0 markers; sign-off drc passed
+     - 9,043.9 (sign-off)
+     - closure_r7.rst

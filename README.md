@@ -18,17 +18,17 @@ that of commit 16a4ef8, unchanged since.
 - **fec_phy is signed off**: `signoff run signoff/fec_phy.toml --record` gave SIGNOFF PASS on the routed
   partition of run R3 (flow of commit 24d425f), recorded in runs/signoff.csv, and every own script
   passes on it (runs/closure_r3.rst).
-- **fec_tile is not signed off.** Run R3e (flow of commit 8632558) routed the tile again from global
-  routing, with nets of more than 64 loads split and the scan flops free for sizing before routing, an
-  ECO whose setup repair only sizes, and a detailed route of the whole layout on the old global routes
-  after it. `signoff run signoff/fec_tile.toml --record` gave SIGNOFF FAIL with 26 checks passed:
-  setup +14.7 ps at SS, hold +7.8 ps at FF, static IR 1.38%, DRC and LVS clean, the gate-level bench 24
-  of 24. Slew is over its limit on 3 pins at SS (1 at TT, none at FF), on two nets that the ECO's
-  electrical repair made, and clock slew at TT is 71.5 ps on 10 pins of one leaf net against 60 ps.
-  Both stay in signoff/pending with their cause; the run's other two failures were pending rows that
-  nothing fails under any more, removed since (runs/closure_r6.rst). Every own script passes on R3e.
+- **fec_tile is not signed off.** Run R3f (flow of commit af8aac4) routed the tile again from global
+  routing, with registers moved to a leaf within 14 um and an ECO whose electrical repair sizes drivers
+  on the extracted wires. `signoff run signoff/fec_tile.toml --record` gave SIGNOFF FAIL with 28 checks
+  passed: setup +15.1 ps at SS, hold +7.8 ps at FF, clock slew 32.7 ps at TT (60 ps), static IR 1.34%,
+  DRC and LVS clean, the gate-level bench 24 of 24. One pin misses the slew limit, wire12456/A at
+  335.6 ps at SS and 322.0 ps at TT against 320 ps, on a 130 um wire between two repeaters that the
+  ECO's route of every wire made 29% slower. The run failed on it at TT, which signoff/pending had no
+  longer listed; with the TT rows back, `--only electrical` gives OPEN (runs/closure_r7.rst). Every own
+  script passes on R3f.
 
-![fec_tile routed in run R3e, after its ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them](doc/images/fec_tile_routed_small.png)
+![fec_tile routed in run R3f, after its ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them](doc/images/fec_tile_routed_small.png)
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -36,7 +36,7 @@ that of commit 16a4ef8, unchanged since.
 | burst: 3 codewords in error on 8 phys at once | all corrected | 150 of 150 | bench burst, 8937aee (runs/bench_bursts.rst) |
 | sustained errors on 3 phys | all corrected | 720 of 720 | bench sustained, 8937aee |
 | queue overflow: dropped codewords marked and counted | every drop | 18 of 18 | bench burst, 8937aee |
-| burst runs on both levels' final netlists (sustained, burst, workload) | every run passes | 3 of 3, figures as on the RTL | own bursts, R3e, 8632558 (runs/bench_bursts_netlist.rst) |
+| burst runs on both levels' final netlists (sustained, burst, workload) | every run passes | 3 of 3, figures as on the RTL | own bursts, R3f, af8aac4 (runs/bench_bursts_netlist.rst) |
 | decode from syndrome to correction write, no wait | at most 16 cycles | 15 to 16 | bench model, 8937aee |
 | mutants caught, fec_tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, 8937aee |
 | mutants caught, fec_phy | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff mutants, 8937aee |
@@ -53,21 +53,21 @@ that of commit 16a4ef8, unchanged since.
 | starting utilization, fec_phy / fec_tile | 58% / 52%, 2 points | 60.0% (R3) / 50.9% (R3b) | own floor_metrics, R3 24d425f / R3b 4a55f6a |
 | channels between partitions | at most 12 um | 2.16 um | own floor_metrics, R3b, 4a55f6a |
 | SLVT share of cells, fec_phy | at most 32% | 0% | own vt_share, R3, 24d425f |
-| routed setup slack at SS / hold at FF, fec_tile (its views of fec_phy) | at least 0 | +14.7 ps / +7.8 ps | signoff, R3e, 8632558 |
-| slew at every pin, fec_tile | 320 ps (150 ps at a partition pin) | 3 pins over at SS, worst 356.1 ps and 186.9 ps at a partition pin (fails; 1 at TT, 0 at FF) | signoff, R3e, 8632558 |
-| clock slew at TT, fec_tile | 60 ps | 71.5 ps on 10 of 8,986 pins (fails) | signoff, R3e, 8632558 |
-| a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R3e, 8632558 |
-| gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24 | signoff gatesim, R3e, 8632558 |
-| flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | +19.1 ps / +1.5 ps | own flat_timing, R3e, 8632558 |
-| core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 443.4 ps / 96.3 ps | own clock_insertion, R3e, 8632558 |
-| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.7 / 11.5 ps, 127.2 / 40.7 ps | own clock_insertion, R3e, 8632558 |
-| scheduled offsets | within 120 ps | none scheduled (36,215 sinks checked) | own offsets, R3e, 8632558 |
-| hold-buffer area, fec_tile top | at most 10% | 4.26% (3,828 buffers) | own hold_buffers, R3e, 8632558 |
-| SLVT share of cells, fec_tile top | at most 32% | 0.5% | own vt_share, R3e, 8632558 |
-| static IR drop, fec_tile | 2% | 1.27% VDD, 1.38% VSS | signoff, R3e, 8632558 |
-| power on the workload, whole tile (TT) | none | 168.4 mW (estimate: typical-only SRAM model) | signoff, R3e, 8632558 |
-| die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R3e, 8632558 |
-| scan shift through every chain, tile with partitions | all chains | 84 of 84 chains, 36,234 flops, longest 470 | own scan_shift, R3e, 8632558 |
+| routed setup slack at SS / hold at FF, fec_tile (its views of fec_phy) | at least 0 | +15.1 ps / +7.8 ps | signoff, R3f, af8aac4 |
+| slew at every pin, fec_tile | 320 ps (150 ps at a partition pin) | 1 pin over, 335.6 ps at SS and 322.0 ps at TT (fails; 0 at FF) | signoff, R3f, af8aac4 |
+| clock slew at TT, fec_tile | 60 ps | 32.7 ps (0 of 8,986 pins over) | signoff, R3f, af8aac4 |
+| a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R3f, af8aac4 |
+| gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24 | signoff gatesim, R3f, af8aac4 |
+| flat setup at SS / hold at FF, whole tile (own flat_timing) | at least 0 | +18.1 ps / +4.2 ps | own flat_timing, R3f, af8aac4 |
+| core_clk insertion / skew at every sink, tile | 595 ps / 100 ps | 426.5 ps / 82.2 ps | own clock_insertion, R3f, af8aac4 |
+| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.7 / 11.5 ps, 127.2 / 40.7 ps | own clock_insertion, R3f, af8aac4 |
+| scheduled offsets | within 120 ps | none scheduled (36,215 sinks checked) | own offsets, R3f, af8aac4 |
+| hold-buffer area, fec_tile top | at most 10% | 4.29% (3,854 buffers) | own hold_buffers, R3f, af8aac4 |
+| SLVT share of cells, fec_tile top | at most 32% | 0.7% | own vt_share, R3f, af8aac4 |
+| static IR drop, fec_tile | 2% | 1.27% VDD, 1.34% VSS | signoff, R3f, af8aac4 |
+| power on the workload, whole tile (TT) | none | 168.4 mW (estimate: typical-only SRAM model) | signoff, R3f, af8aac4 |
+| die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R3f, af8aac4 |
+| scan shift through every chain, tile with partitions | all chains | 84 of 84 chains, 36,234 flops, longest 470 | own scan_shift, R3f, af8aac4 |
 
 Cell counts at synthesis: fec_phy 20,296 (20,000 planned), the tile's top 52,496 (18,000 planned; the
 plan is corrected in doc/plan.rst, section Cell counts).
@@ -109,7 +109,7 @@ from the checked routed databases: GDS, LEF, Liberty at SS, TT and FF (one corne
 SDC without set_driving_cell), the netlist, SPEF for each corner (the kit has one set of extraction
 rules, so the three files hold one extraction), and the SDC of both modes as the timer resolved it.
 Nothing generated is committed. A view that cannot be written fails the target. `make views` built
-all 22 files from the partition of run R3 and the tile of run R3e (the tile is not signed off). The
+all 22 files from the partition of run R3 and the tile of run R3f (the tile is not signed off). The
 notes for chip integration are in doc/integration.rst.
 
 ## Release
@@ -120,27 +120,26 @@ tile's misses are listed under Open items.
 
 ## Open items
 
-signoff/pending lists every failing sign-off item with its figure, as of run R3e at the tile
-(runs/closure_r6.rst), the best sign-off of the tile so far. In short:
+signoff/pending lists every failing sign-off item with its figure, as of run R3f at the tile
+(runs/closure_r7.rst), the best sign-off of the tile so far. In short:
 
-- Slew at the tile: 3 pins over their limit at SS (g_phy[2].u_phy/cfg_rx_enable 186.9 ps against the
-  partition pin's 150 ps, place7197/A 356.1 ps), 1 at TT, none at FF. The misses sit on two nets that
-  the ECO's electrical repair made, a BUFx2 in the middle of a 100 um wire, judged on wire-load models
-  (EST-0027) because the ECO reads the extraction with no estimate behind it. Four attempts (R3b, R3c,
-  R3d, R3e; runs/closure_r5.rst, runs/closure_r6.rst) have not closed it; R3e took it from 49 pins to 3.
-  Next, not run: a repeater on the 113 um wire to the partition's pin from global routing's repair (no
-  driver size brings it under 150 ps), and an ECO whose electrical repair only sizes drivers, which
-  closes the other net on the extracted wires.
-- Clock slew at the tile: 71.5 ps at TT on 10 registers of one leaf net of the queue
-  (clknet_leaf_52_core_clk), which read about 50 ps in R3b and 67.3 ps in R3c. Its BUFx8 stands between
-  two groups of five registers 11 to 16 um away on either side. Next, not run: a leaf for each group.
-- The ECO's incremental route stops on pins without an access point (DRT-1231) at cells that repair
-  did not touch, and does not converge (R3b, R3c, R3e). The tile's ECO now routes the whole layout
-  again on the old global routes (75 minutes, 0 markers in R3e).
-- No clean-checkout `make signoff` has run to its end: one from commit 2aebb31 repeated the partition
-  byte for byte and the tile through global route, and was stopped before the tile's detailed route
-  for memory. The tile's detailed placement mirrored one cell differently from identical inputs, so
-  a rebuild of the tile does not repeat R3b exactly. A full rebuild takes most of a session (the
-  tile's tree repair about 1 hour 45 minutes, its detailed route about 75 minutes).
+- Slew at the tile: 1 pin over its limit at SS and TT (wire12456/A, 335.6 ps and 322.0 ps against
+  320 ps), none at FF. The pin is the input of a BUFx6f repeater on the scan_out[64] path, at the end of
+  a 130 um wire from another BUFx6f. It read 260.8 ps on the detailed route's extraction, and 335.6 ps
+  after the ECO had routed every wire again on the old global routes. No swap that keeps the cell's
+  width closes it (BUFx6f SLVT 329.1 ps); BUFx10 and larger would. Five attempts (R3b to R3f;
+  runs/closure_r5.rst to runs/closure_r7.rst) have not closed it; R3f took it from 3 pins to 1. Next:
+  an ECO round after the route that sizes the drivers of the pins still over and routes only their
+  nets again (runs/closure_r7.rst).
+- The ECO's incremental route stopped on pins without an access point (DRT-1231) at cells that repair
+  did not touch, and did not converge (R3b, R3c, R3e). The tile's ECO routes the whole layout again on
+  the old global routes (0 markers in R3e and R3f). The round after the route routes only a few nets
+  into the wiring in place: a trial on R3f's database is recorded in runs/closure_r7.rst.
+- No clean-checkout `make signoff` has run to its end. One from a clean clone of commit 5b75308 repeated
+  the partition and the tile through the tree repair byte for byte (the tile's 8_cts_repair.odb, the
+  partition's 12_route_check.odb) in 54 minutes; pulled to af8aac4, its global route wrote R3f's log
+  line for line but a database that differs in its bytes, and it was stopped in its detailed route to
+  free memory. By the stage times of R3f a full rebuild takes about 5 hours 30 minutes (the tile's
+  detailed route about 70 minutes, its ECO about 85).
 - Mutant survivors (tile 108, partition 13, 23, 92, 94, 103 and 108), each with its reason in
   runs/bench_mutants.rst. Tile 28 is caught since 8937aee.
