@@ -21,212 +21,14 @@ set setup_args [expr {[info exists eco_setup_args] ? $eco_setup_args : {}}]
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin $hold_margin
 }
+source flow/eco_procs.tcl
 
 # TIMING ON EXTRACTED WIRES
-# Global routing's estimate missed what the router built by up to 60 ps of setup on the tile's
-# queue, so the last repair reads the extracted parasitics, as sign-off does. Nets that repair
-# touches fall back to the placement estimate. The extraction runs in a session of its own (it
-# drops the router's patches from the database in memory), and each corner reads its SPEF: with
-# the extraction loaded directly, the fast corner had no wires and showed hold misses that sign-off
-# did not.
-proc read_extraction {stage name} {
-  global level
-  set spef build/$level/reports/$name.spef
-  exec env LEVEL=$level STAGE=$stage SPEF=$spef openroad -threads [ord::thread_count] -no_init \
-    -exit flow/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
-}
+# Each repair reads the extracted wires, as sign-off does (read_extraction in flow/eco_procs.tcl).
 read_extraction 10_detail_route eco_before
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
-
-proc report_state {title} {
-  puts $title
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -violators
-}
 report_state "BEFORE ECO"
-
-# Every instance's master and place, and every signal net's pins, to find what the repair changes.
-# The threshold-voltage flavours of a cell differ only in their implant layers, so a swap between
-# them keeps every wire and counts as no change.
-proc cell_state {} {
-  global block
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    set cell [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]
-    dict set state [$inst getName] [list $cell [$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-proc net_pins {} {
-  global block
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names [list]
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-# Removes the wires of the given signal nets; returns how many it removed.
-proc destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
-# ELECTRICAL REPAIR ON EXTRACTED WIRES
-# repair_design judges every net on wire-load models once the extraction is loaded (EST-0027): in run
-# R3e it saw 29 slew misses where the extraction had 2, and put BUFx2s in the middle of 100 um wires,
-# whose nets then read up to 356.1 ps against 320 ps in sign-off. This repair reads the extracted
-# wires instead. For each net with a pin over its slew limit, the driver steps up through the larger
-# sizes of its own cell family and threshold voltage, and keeps the first that brings every pin of the
-# net under the target share of its limit. A net that no size mends and that ends at a partition's
-# input (a 150 ps limit) gets a buffer at that pin, so that the long wire ends at a cell input with
-# the cells' 320 ps. Any other net is left as it is and named.
-
-# The pins over their slew limit, by net, from the timer's report at the loaded corners.
-proc slew_violators {report} {
-  report_check_types -max_slew -violators > $report
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set nets [dict create]
-  foreach line [split $text \n] {
-    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit slew]} {
-      error "slew report $report: unparsed line '$line'"
-    }
-    set net [get_nets -of_objects [get_pins $name]]
-    dict lappend nets [get_full_name $net] [list $name $limit]
-  }
-  return $nets
-}
-
-# The largest share of its limit that any of the given pins reaches.
-proc worst_slew_share {limits} {
-  set worst 0.0
-  dict for {name limit} $limits {
-    set share [expr {[get_property [get_pins $name] slew_max] / $limit}]
-    if {$share > $worst} {
-      set worst $share
-    }
-  }
-  return $worst
-}
-
-# A cell that repair may pick: not barred, or freed by the routing stages' repair settings.
-proc eco_usable_cell {name} {
-  if {[info exists ::repair_scan_flop_sizes] && $::repair_scan_flop_sizes
-      && [regexp {^SDF[HL]x[234]_} $name]} {
-    return 1
-  }
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# The larger sizes of a cell in its family and flavour, smallest first, from the same library.
-# (sta::find_equiv_cells stopped this OpenROAD with a segmentation fault.)
-proc larger_sizes {lib_cell} {
-  set name [get_name $lib_cell]
-  if {![regexp {^(.+?)x[0-9]+(p[0-9]+)?f?_ASAP7_75t_(L|R|SL)$} $name -> family fraction flavour]} {
-    return {}
-  }
-  set library [get_name [get_property $lib_cell library]]
-  set area [get_property $lib_cell area]
-  set sizes [list]
-  foreach other [get_lib_cells $library/${family}x*_ASAP7_75t_$flavour] {
-    set other_name [get_name $other]
-    if {![regexp "^${family}x\[0-9\]+(p\[0-9\]+)?f?_ASAP7_75t_$flavour\$" $other_name]
-        || ![eco_usable_cell $other_name] || [get_property $other area] <= $area} {
-      continue
-    }
-    lappend sizes [list [get_property $other area] $other_name]
-  }
-  set names [list]
-  foreach size [lsort -real -index 0 $sizes] {
-    lappend names [lindex $size 1]
-  }
-  return $names
-}
-
-proc repair_slew_on_extraction {report target pin_buffer} {
-  set violators [slew_violators $report]
-  puts "ECO electrical repair: [dict size $violators] nets over their slew limit"
-  set sized 0
-  set buffered 0
-  set left 0
-  dict for {net pins} $violators {
-    set limits [dict create]
-    set partition_pins [list]
-    foreach pin $pins {
-      lassign $pin name limit
-      dict set limits $name $limit
-      if {[[[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster] isBlock]} {
-        lappend partition_pins $name
-      }
-    }
-    set before [worst_slew_share $limits]
-    set mended 0
-    set driver [get_pins -quiet -of_objects [get_nets $net] -filter direction==output]
-    if {[llength $driver] == 1} {
-      set cell [get_cells -of_objects $driver]
-      set original [get_lib_cells -of_objects $cell]
-      foreach size [larger_sizes $original] {
-        replace_cell $cell [lindex [get_lib_cells */$size] 0]
-        set share [worst_slew_share $limits]
-        if {$share <= $target} {
-          puts [format "  %s: driver %s from %s to %s, worst pin %.2f of its limit (was %.2f)" $net \
-            [get_full_name $cell] [get_name $original] $size $share $before]
-          set mended 1
-          incr sized
-          break
-        }
-      }
-      if {!$mended} {
-        replace_cell $cell [lindex [get_lib_cells */[get_name $original]] 0]
-      }
-    }
-    if {!$mended && [llength $partition_pins] > 0} {
-      foreach name $partition_pins {
-        set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-        # Without a name of its own, insert_buffer stopped this OpenROAD with a segmentation fault.
-        insert_buffer -load_pins [get_pins $name] -buffer_cell $pin_buffer -location [list $x $y] \
-          -buffer_name eco_pin_buffer_$buffered -net_name eco_pin_net_$buffered
-        puts [format "  %s: %s at the partition pin %s (%.1f, %.1f), worst pin was %.2f of its limit" \
-          $net $pin_buffer $name $x $y $before]
-        incr buffered
-      }
-      set mended 1
-    }
-    if {!$mended} {
-      puts [format "  %s: not mended by sizing, worst pin %.2f of its limit" $net $before]
-      incr left
-    }
-  }
-  puts "ECO electrical repair: $sized drivers resized, $buffered partition pins buffered, $left nets left"
-}
 
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]
@@ -241,13 +43,7 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   # REPAIR
   # Fill goes first, so that new and resized cells find room, and comes back after legalization.
   # The incremental global route starts ahead of the edits, so that it follows every net they touch.
-  set fill_masters [list]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fill_masters} {
-      lappend fill_masters $master
-    }
-  }
+  set fill_masters [fill_masters]
   remove_fillers
   set before [cell_state]
   set pins_before [net_pins]
@@ -273,23 +69,7 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   # through; after it, 49 pins missed the slew limit at SS, up to 426.7 ps on nets of
   # g_column[3].u_patch that had passed before, against 76 pins up to 347.2 ps before the ECO.)
   set after [cell_state]
-  set pins_after [net_pins]
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      dict set touched $name [$block findNet $name]
-    }
-  }
+  set touched [touched_nets $before $after $pins_before [net_pins]]
   set removed 0
   dict for {name state} $before {
     if {![dict exists $after $name]} {
@@ -325,41 +105,7 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
     global_route -congestion_report_file build/$level/reports/congestion_eco.rpt
   }
 
-  # Should the router stop on a pin without an access point (DRT-1231), the nets of that pin's cell
-  # lose their wires too and the router runs again, six times at most.
-  # The router's messages go to a file as well, since its error names the pin only there.
-  set router_log build/$level/reports/eco_route.log
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeFileBegin $router_log
-    set failed [catch {detailed_route -output_drc build/$level/reports/route_drc_eco.rpt -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      break
-    }
-    set file [open $router_log]
-    set text [read $file]
-    close $file
-    # Every pin that the router names, since one run can name several.
-    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $text]
-    if {$attempt >= 6 || [llength $pins] == 0} {
-      error "ECO routing failed after $attempt attempts: $message"
-    }
-    foreach {all cell_name pin} $pins {
-      set cell [$block findInst $cell_name]
-      if {$cell eq "NULL"} {
-        set cell [$block findInst [string map {\\ ""} $cell_name]]
-      }
-      if {$cell eq "NULL"} {
-        error "ECO routing: no cell $cell_name for the pin without access"
-      }
-      puts "ECO: $cell_name/$pin has no access point; its nets are routed again (attempt $attempt)"
-      set nets [list]
-      foreach iterm [$cell getITerms] {
-        lappend nets [$iterm getNet]
-      }
-      destroy_wires $nets
-    }
-  }
+  route_in_detail eco_route
 
   # FILL
   # The masters that the routing stage filled with, taken from the fill just removed. The other two
@@ -375,6 +121,38 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   # Timing on the new wires.
   read_extraction 11_eco eco_after
   report_state "AFTER ECO"
+
+  # POST-ROUTE ROUND
+  # A detailed route of every wire moved slew on single long nets by up to a third: in run R3f, a
+  # 130 um wire between two repeaters of the scan_out[64] path read 260.8 ps before the ECO and
+  # 335.6 ps after it, against 320 ps. Where the new extraction still has a slew miss, its driver is
+  # sized on those wires once more, and only the nets that this changes are routed again, into the
+  # wiring in place. Should that route fail, the first round's database, already written, stands.
+  if {[sta::max_slew_violation_count] > 0} {
+    remove_fillers
+    set before [cell_state]
+    set pins_before [net_pins]
+    global_route -start_incremental
+    repair_slew_on_extraction build/$level/reports/eco_slew_after.rpt $eco_slew_target $eco_pin_buffer
+    detailed_placement
+    check_placement -verbose
+    set touched [touched_nets $before [cell_state] $pins_before [net_pins]]
+    set cleared [destroy_wires [dict values $touched]]
+    global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco_post.rpt
+    puts "ECO post-route round: [dict size $touched] nets touched, $cleared wires cleared"
+    if {[dict size $touched] == 0} {
+      puts "ECO post-route round: nothing changed; the first round's database stands"
+    } elseif {[catch {route_in_detail eco_post_route} message]} {
+      puts "ECO post-route round: $message; the first round's database stands"
+    } else {
+      filler_placement $fill_masters
+      check_placement -verbose
+      global_connect
+      write_db build/$level/11_eco.odb
+      read_extraction 11_eco eco_post
+      report_state "AFTER THE POST-ROUTE ROUND"
+    }
+  }
 } else {
   puts "ECO: nothing to repair"
   write_db build/$level/11_eco.odb

@@ -127,7 +127,8 @@ build/%/10_detail_route.odb: FORCE build/%/9_global_route.odb flow/detail_route.
 # Setup, hold and electrical repair on extracted parasitics, with only the touched nets routed again,
 # or every net where the level's ECO settings ask for a full route. A level without a miss keeps its
 # routing.
-build/%/11_eco.odb: FORCE build/%/10_detail_route.odb flow/eco.tcl flow/extract.tcl flow/%/routing.tcl \
+build/%/11_eco.odb: FORCE build/%/10_detail_route.odb flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl \
+                    flow/%/routing.tcl \
                     flow/repair_settings.tcl \
                     flow/%/eco_settings.tcl \
                     $$(common_$$*)
