@@ -13,6 +13,9 @@ if {![info exists eco_slew_target]} {
 if {![info exists eco_pin_buffer]} {
   set eco_pin_buffer BUFx4_ASAP7_75t_R
 }
+if {![info exists eco_post_route_passes]} {
+  set eco_post_route_passes 3
+}
 set route_mode [expr {[info exists eco_route] ? $eco_route : "incremental"}]
 if {$route_mode ni {incremental guides global}} {
   error "eco_route $route_mode: not incremental, guides or global"
@@ -127,7 +130,10 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   # 130 um wire between two repeaters of the scan_out[64] path read 260.8 ps before the ECO and
   # 335.6 ps after it, against 320 ps. Where the new extraction still has a slew miss, its driver is
   # sized on those wires once more, and only the nets that this changes are routed again, into the
-  # wiring in place. Should that route fail, the first round's database, already written, stands.
+  # wiring in place. Should that route fail or leave a marker after its passes, the first round's
+  # database, already written, stands. A trial of this route on R3f's database read back from disk
+  # took about 14 minutes and 24.7 GB a pass over the whole tile (579 markers after the first pass,
+  # 574 after the second), so the passes are capped.
   if {[sta::max_slew_violation_count] > 0} {
     remove_fillers
     set before [cell_state]
@@ -142,8 +148,10 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
     puts "ECO post-route round: [dict size $touched] nets touched, $cleared wires cleared"
     if {[dict size $touched] == 0} {
       puts "ECO post-route round: nothing changed; the first round's database stands"
-    } elseif {[catch {route_in_detail eco_post_route} message]} {
+    } elseif {[catch {route_in_detail eco_post_route -droute_end_iter $eco_post_route_passes} message]} {
       puts "ECO post-route round: $message; the first round's database stands"
+    } elseif {[set markers [route_markers eco_post_route]] > 0} {
+      puts "ECO post-route round: $markers markers left; the first round's database stands"
     } else {
       filler_placement $fill_masters
       check_placement -verbose

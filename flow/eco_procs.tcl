@@ -103,13 +103,15 @@ proc touched_nets {before after pins_before pins_after} {
 
 # The detailed route. Should the router stop on a pin without an access point (DRT-1231), the nets
 # of that pin's cell lose their wires too and the router runs again, six times at most. The router's
-# messages go to a file as well, since its error names the pin only there.
-proc route_in_detail {name} {
+# messages go to a file as well, since its error names the pin only there. Further arguments go to
+# detailed_route as they are.
+proc route_in_detail {name args} {
   global level block
   set router_log build/$level/reports/$name.log
   for {set attempt 1} {1} {incr attempt} {
     utl::teeFileBegin $router_log
-    set failed [catch {detailed_route -output_drc build/$level/reports/route_drc_$name.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc build/$level/reports/route_drc_$name.rpt -verbose 1 {*}$args} \
+      message]
     utl::teeFileEnd
     if {!$failed} {
       return
@@ -292,4 +294,13 @@ proc repair_slew_on_extraction {report target pin_buffer} {
     }
   }
   puts "ECO electrical repair: $sized drivers resized, $buffered partition pins buffered, $left nets left"
+}
+
+# The markers that a detailed route left, from its report; an unreadable report is an error.
+proc route_markers {name} {
+  global level
+  set file [open build/$level/reports/route_drc_$name.rpt]
+  set text [read $file]
+  close $file
+  return [regexp -all {violation type:} $text]
 }
