@@ -210,4 +210,32 @@ ECO's own procedures (a session of our own that writes nothing into the build):
 
 The incremental detailed route that follows still works through the whole tile. Its first attempt was
 stopped by the kernel's out-of-memory killer at 21.8 GB, while a detailed route of the clean clone ran
-beside it; the second, alone, had 356 markers at half of its first pass when this record was written.
+beside it. The second, alone on 8 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 579.
+   [INFO DRT-0267] cpu time = 01:42:57, elapsed time = 00:13:31, memory = 22114.26 (MB), peak = 24639.23 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 574.
+   [INFO DRT-0267] cpu time = 01:42:04, elapsed time = 00:14:06, memory = 22488.70 (MB), peak = 24719.62 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_reg_block/counter\[1\]\[400\]$_DFFE_PP_/SE does not have access point
+   ECO: u_reg_block/counter\[1\]\[400\]$_DFFE_PP_/SE has no access point; its nets are routed again (attempt 1)
+
+The router stopped in its third pass on the same pin without an access point as R3e's incremental
+ECO, a scan enable pin of a cell that the round did not touch, and its retry began again from the
+first pass. The trial was stopped there, after 45 minutes.
+The route of two nets thus meets markers all over the tile, as the incremental routes of R3b, R3c and
+R3e did. In the trial the database was read back from disk; in the ECO stage the round follows the
+first route in the same session, which this trial does not show. The round in the flow is therefore
+bounded (commit f5d9135): at most three passes, and the first round's database stands unless the route
+ends with no marker.
+
+Should the round not route clean in the stage either, the next causes to take on are the ones above:
+the ECO's electrical repair judges nets on the wires that its own route then replaces, and the route
+of a few nets into the old wiring meets markers and pins without access across the whole tile. A
+margin for long two-pin wires in the first round (sizing a driver whose wire is long while its slew is
+well under the limit), or repeaters nearer than 130 um on such wires at global routing, would act
+before the route; neither was run.

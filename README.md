@@ -87,7 +87,7 @@ It checks the reference model and its generated vectors, runs the unit benches, 
 `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` at both levels, the
 partition's flow through global placement with its constraint and floorplan checks, and
 `signoff run --early` at both levels. It took 15 minutes from a clean clone with an empty HOME at
-commit 5fdf905.
+commit 39dd06d.
 
 Other targets:
 
@@ -134,7 +134,10 @@ signoff/pending lists every failing sign-off item with its figure, as of run R3f
 - The ECO's incremental route stopped on pins without an access point (DRT-1231) at cells that repair
   did not touch, and did not converge (R3b, R3c, R3e). The tile's ECO routes the whole layout again on
   the old global routes (0 markers in R3e and R3f). The round after the route routes only a few nets
-  into the wiring in place: a trial on R3f's database is recorded in runs/closure_r7.rst.
+  into the wiring in place; its trial on R3f's database (read back from disk) kept 574 markers after
+  two passes of 14 minutes and stopped on the same DRT-1231 pin as R3e, so the round is capped at three
+  passes and keeps its result only with no marker left (commit f5d9135; runs/closure_r7.rst). It has
+  not run inside the ECO stage yet.
 - No clean-checkout `make signoff` has run to its end. One from a clean clone of commit 5b75308 repeated
   the partition and the tile through the tree repair byte for byte (the tile's 8_cts_repair.odb, the
   partition's 12_route_check.odb) in 54 minutes; pulled to af8aac4, its global route wrote R3f's log
