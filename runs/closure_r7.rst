@@ -239,3 +239,10 @@ of a few nets into the old wiring meets markers and pins without access across t
 margin for long two-pin wires in the first round (sizing a driver whose wire is long while its slew is
 well under the limit), or repeaters nearer than 130 um on such wires at global routing, would act
 before the route; neither was run.
+
+How much the ECO's route of every wire moves slew, read at SS in sessions of our own on R3f's detailed
+route with the ECO's first extraction and on its ECO with the second: of the 2,638 input pins over
+200 ps in both, the mean ratio after to before is 1.001; 50 pins rose by more than 10%, 5 by more than
+20%, and 21 fell by more than 10%. The largest rise is wire12456/A's (1.287). A margin in the first
+round would have to reach 0.78 of the limit to take in that pin, so the wire itself, 130 um between two
+repeaters, is the cause to take on at global routing.
