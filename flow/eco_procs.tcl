@@ -3,8 +3,8 @@
 
 # TIMING ON EXTRACTED WIRES
 # Global routing's estimate missed what the router built by up to 60 ps of setup on the tile's
-# queue, so the last repair reads the extracted parasitics, as sign-off does. Nets that repair
-# touches fall back to the placement estimate. The extraction runs in a session of its own (it
+# queue, so the last repair reads the extracted parasitics, as sign-off does. A net that repair makes
+# has no extracted wires until the next extraction. The extraction runs in a session of its own (it
 # drops the router's patches from the database in memory), and each corner reads its SPEF: with
 # the extraction loaded directly, the fast corner had no wires and showed hold misses that sign-off
 # did not.
@@ -183,23 +183,41 @@ proc worst_slew_share {limits} {
   return $worst
 }
 
-# A cell that repair may pick: not barred, or freed by the routing stages' repair settings.
-proc eco_usable_cell {name} {
-  if {[info exists ::repair_scan_flop_sizes] && $::repair_scan_flop_sizes
-      && [regexp {^SDF[HL]x[234]_} $name]} {
-    return 1
-  }
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 0
+# The cells that repair may not pick, as the resizer holds them at this point (report_dont_use), so
+# that the flow's bar and the level's frees (scan flop sizes) count as they do for repair_timing.
+proc dont_use_cells {report} {
+  utl::teeFileBegin $report
+  report_dont_use
+  utl::teeFileEnd
+  return [read_dont_use_cells $report]
+}
+
+# The cell names of a report_dont_use listing; any other line is an error.
+proc read_dont_use_cells {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set cells [dict create]
+  set header 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$} $line]} continue
+    if {$line eq "Don't Use Cells:"} {
+      set header 1
+    } elseif {$header && [regexp {^  (\S+)$} $line -> name]} {
+      dict set cells $name 1
+    } else {
+      error "dont-use report $report: unparsed line '$line'"
     }
   }
-  return 1
+  if {!$header} {
+    error "dont-use report $report: no list of cells"
+  }
+  return $cells
 }
 
 # The larger sizes of a cell in its family and flavour, smallest first, from the same library.
 # (sta::find_equiv_cells stopped this OpenROAD with a segmentation fault.)
-proc larger_sizes {lib_cell} {
+proc larger_sizes {lib_cell dont_use} {
   set name [get_name $lib_cell]
   if {![regexp {^(.+?)x[0-9]+(p[0-9]+)?f?_ASAP7_75t_(L|R|SL)$} $name -> family fraction flavour]} {
     return {}
@@ -210,7 +228,7 @@ proc larger_sizes {lib_cell} {
   foreach other [get_lib_cells $library/${family}x*_ASAP7_75t_$flavour] {
     set other_name [get_name $other]
     if {![regexp "^${family}x\[0-9\]+(p\[0-9\]+)?f?_ASAP7_75t_$flavour\$" $other_name]
-        || ![eco_usable_cell $other_name] || [get_property $other area] <= $area} {
+        || [dict exists $dont_use $other_name] || [get_property $other area] <= $area} {
       continue
     }
     lappend sizes [list [get_property $other area] $other_name]
@@ -225,6 +243,9 @@ proc larger_sizes {lib_cell} {
 proc repair_slew_on_extraction {report target pin_buffer} {
   set violators [slew_violators $report]
   puts "ECO electrical repair: [dict size $violators] nets over their slew limit"
+  if {[dict size $violators] > 0} {
+    set dont_use [dont_use_cells [file rootname $report]_dont_use.rpt]
+  }
   set sized 0
   set buffered 0
   set left 0
@@ -246,7 +267,7 @@ proc repair_slew_on_extraction {report target pin_buffer} {
     if {[llength $driver] == 1} {
       set cell [get_cells -of_objects $driver]
       set original [get_lib_cells -of_objects $cell]
-      foreach size [larger_sizes $original] {
+      foreach size [larger_sizes $original $dont_use] {
         replace_cell $cell [lindex [get_lib_cells */$size] 0]
         set share [worst_slew_share $limits]
         if {$share <= $target} {
