@@ -231,3 +231,16 @@ figure. Each run has its own record in this folder.
      - the ECO's route: 0 markers; sign-off drc passed
      - 9,043.9 (sign-off)
      - closure_r7.rst
+   * - R3f rebuild (clean clone, stopped)
+     - 5b75308, then af8aac4
+     - both
+     - ``make -j2 signoff`` in a clean clone with an empty build folder: partition to its views and
+       tile through its tree repair byte for byte as the build (54 minutes); tile global route with
+       R3f's log but other bytes; stopped in detailed route for memory
+     - as R3f at global route
+     - as R3f
+     - as R3f
+     - 0
+     - not reached
+     - not measured
+     - closure_r7.rst
