@@ -13,8 +13,12 @@ if {![info exists eco_slew_target]} {
 if {![info exists eco_pin_buffer]} {
   set eco_pin_buffer BUFx4_ASAP7_75t_R
 }
+# The round after the route (below) is off unless a level asks for it with a number of passes.
 if {![info exists eco_post_route_passes]} {
-  set eco_post_route_passes 3
+  set eco_post_route_passes 0
+}
+if {![info exists eco_fill_margin]} {
+  set eco_fill_margin 10
 }
 set route_mode [expr {[info exists eco_route] ? $eco_route : "incremental"}]
 if {$route_mode ni {incremental guides global}} {
@@ -108,7 +112,7 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
     global_route -congestion_report_file build/$level/reports/congestion_eco.rpt
   }
 
-  route_in_detail eco_route
+  route_in_detail eco_route 6
 
   # FILL
   # The masters that the routing stage filled with, taken from the fill just removed. The other two
@@ -128,34 +132,42 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   # POST-ROUTE ROUND
   # A detailed route of every wire moved slew on single long nets by up to a third: in run R3f, a
   # 130 um wire between two repeaters of the scan_out[64] path read 260.8 ps before the ECO and
-  # 335.6 ps after it, against 320 ps. Where the new extraction still has a slew miss, its driver is
-  # sized on those wires once more, and only the nets that this changes are routed again, into the
-  # wiring in place. Should that route fail or leave a marker after its passes, the first round's
-  # database, already written, stands. A trial of this route on R3f's database read back from disk
-  # took about 14 minutes and 24.7 GB a pass over the whole tile (579 markers after the first pass,
-  # 574 after the second), so the passes are capped.
-  if {[sta::max_slew_violation_count] > 0} {
-    remove_fillers
+  # 335.6 ps after it, against 320 ps, on the same 166 um of M2 and M3; its extracted capacitance
+  # rose from 27.8 to 34.9 fF with the wires routed anew beside it. Where the new extraction still has
+  # a slew miss, this round sizes its driver on those wires once more. Only the changed cells move:
+  # the fill within eco_fill_margin of them goes, every other cell stays locked while they are
+  # legalized, and the fill comes back before the route, as the router found it in the first round.
+  # Only the nets that this changes lose their wires, and the router runs at most
+  # eco_post_route_passes passes, once; should it fail or leave a marker, the first round's database,
+  # already written, stands.
+  # No level runs it. On R3f's routed database read back from disk, the router's run with nothing
+  # changed read 574 markers after its first pass, M1 and M2 spacing spread over the whole tile, and
+  # 579 with the one resized driver, then 574 after the second pass; the third stopped on DRT-1231 at
+  # u_reg_block/counter[1][400]/SE, a pin that nothing had touched (about 14 minutes and 24 GB a pass).
+  # With fill removed first or kept in place the counts were the same.
+  if {$eco_post_route_passes > 0 && [sta::max_slew_violation_count] > 0} {
     set before [cell_state]
     set pins_before [net_pins]
     global_route -start_incremental
     repair_slew_on_extraction build/$level/reports/eco_slew_after.rpt $eco_slew_target $eco_pin_buffer
-    detailed_placement
-    check_placement -verbose
+    set changed [changed_cells $before]
+    set fill_removed [remove_fill_near $changed $fill_masters $eco_fill_margin]
+    legalize_only $changed
     set touched [touched_nets $before [cell_state] $pins_before [net_pins]]
     set cleared [destroy_wires [dict values $touched]]
     global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco_post.rpt
-    puts "ECO post-route round: [dict size $touched] nets touched, $cleared wires cleared"
+    filler_placement $fill_masters
+    check_placement -verbose
+    global_connect
+    puts "ECO post-route round: [llength $changed] cells changed, $fill_removed fill cells around them\
+      placed again, [dict size $touched] nets touched, $cleared wires cleared"
     if {[dict size $touched] == 0} {
       puts "ECO post-route round: nothing changed; the first round's database stands"
-    } elseif {[catch {route_in_detail eco_post_route -droute_end_iter $eco_post_route_passes} message]} {
+    } elseif {[catch {route_in_detail eco_post_route 1 -droute_end_iter $eco_post_route_passes} message]} {
       puts "ECO post-route round: $message; the first round's database stands"
     } elseif {[set markers [route_markers eco_post_route]] > 0} {
       puts "ECO post-route round: $markers markers left; the first round's database stands"
     } else {
-      filler_placement $fill_masters
-      check_placement -verbose
-      global_connect
       write_db build/$level/11_eco.odb
       read_extraction 11_eco eco_post
       report_state "AFTER THE POST-ROUTE ROUND"

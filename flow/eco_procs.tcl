@@ -101,11 +101,74 @@ proc touched_nets {before after pins_before pins_after} {
   return $touched
 }
 
+# The cells that are new, or changed beyond a threshold-voltage swap, since a state; by name.
+proc changed_cells {before} {
+  set changed [dict create]
+  dict for {name state} [cell_state] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      dict set changed $name 1
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Removes the fill cells that come within a margin (um) of the named cells, so that those can grow or
+# move there; returns how many it removed.
+proc remove_fill_near {names masters margin} {
+  global block
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grow [expr {round($margin * $dbu)}]
+  set boxes [list]
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+      [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set box [$inst getBBox]
+    foreach window $boxes {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+# Legalizes with every cell but the named ones locked, so that only those move, and frees the others
+# again after it.
+proc legalize_only {names} {
+  global block
+  set moving [dict create]
+  foreach name $names {
+    dict set moving $name 1
+  }
+  set locked [list]
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "legalization of [llength $names] changed cells: $message"
+  }
+}
+
 # The detailed route. Should the router stop on a pin without an access point (DRT-1231), the nets
-# of that pin's cell lose their wires too and the router runs again, six times at most. The router's
-# messages go to a file as well, since its error names the pin only there. Further arguments go to
-# detailed_route as they are.
-proc route_in_detail {name args} {
+# of that pin's cell lose their wires too and the router runs again, up to the given number of
+# attempts in all. The router's messages go to a file as well, since its error names the pin only
+# there. Further arguments go to detailed_route as they are.
+proc route_in_detail {name attempts args} {
   global level block
   set router_log build/$level/reports/$name.log
   for {set attempt 1} {1} {incr attempt} {
@@ -121,7 +184,7 @@ proc route_in_detail {name args} {
     close $file
     # Every pin that the router names, since one run can name several.
     set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $text]
-    if {$attempt >= 6 || [llength $pins] == 0} {
+    if {$attempt >= $attempts || [llength $pins] == 0} {
       error "ECO routing failed after $attempt attempts: $message"
     }
     foreach {all cell_name pin} $pins {
