@@ -244,3 +244,43 @@ figure. Each run has its own record in this folder.
      - not reached
      - not measured
      - closure_r7.rst
+   * - R3f post-route round trials B and C
+     - f5d9135, 814f1d8
+     - fec_tile
+     - sessions of our own on a copy of R3f's ECO database and extraction: the round after the route
+       with fill kept and cells locked (B), and the router's incremental run with nothing changed (C);
+       579 and 574 markers after the first pass over the whole tile, B stopped on DRT-1231 in its third;
+       the round is turned off (814f1d8)
+     - as R3f
+     - as R3f
+     - as R3f
+     - 0
+     - 574 to 579 markers (router's own check)
+     - as R3f
+     - closure_r8.rst
+   * - R3f global-route probe
+     - 814f1d8 (probe setting in a scratch copy)
+     - fec_tile
+     - global-route stage on R3f's tree with repair_design -max_wire_length 100: 783 + 206 repeaters,
+       2 hold buffers; not carried further
+     - -10.7 after repair (scan_out[68])
+     - -10.7 after repair
+     - +6.7 after repair
+     - 0
+     - not reached
+     - not measured
+     - closure_r8.rst
+   * - R4 (clean checkout, release 1.0)
+     - 814f1d8
+     - both
+     - ``make -j2 signoff`` in a clean clone with an empty build folder (started at 7abf7c4, pulled to
+       814f1d8 before any stage whose inputs differ): every stage, fec_phy SIGNOFF PASS (also
+       ``--release``), fec_tile SIGNOFF OPEN (1 slew pin, listed), every own script passes, 22 views;
+       every figure as R3 and R3f
+     - +15.4 after the ECO (sign-off +15.1)
+     - 0
+     - +7.8 after the ECO (sign-off +7.8)
+     - 0
+     - detailed route and ECO route: 0 markers; sign-off drc passed
+     - 9,043.9 (sign-off)
+     - closure_r8.rst
