@@ -1,5 +1,5 @@
 R4: the ECO round after the route, and the build from a clean checkout
-=====================================================================
+======================================================================
 
 This record has two parts: the trials of the ECO round after the route on R3f's routed tile, which
 decided to leave that round off, and run R4, ``make -j2 signoff`` from a clean clone of the

@@ -274,7 +274,8 @@ figure. Each run has its own record in this folder.
      - 814f1d8
      - both
      - ``make -j2 signoff`` in a clean clone with an empty build folder (started at 7abf7c4, pulled to
-       814f1d8 before any stage whose inputs differ): every stage, fec_phy SIGNOFF PASS (also
+       814f1d8 before the tile's ECO; the partition's ECO ran again there with the same bytes): every
+       stage, fec_phy SIGNOFF PASS (also
        ``--release``), fec_tile SIGNOFF OPEN (1 slew pin, listed), every own script passes, 22 views;
        every figure as R3 and R3f
      - +15.4 after the ECO (sign-off +15.1)

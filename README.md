@@ -116,13 +116,14 @@ chip integration are in doc/integration.rst.
 ## Release
 
 **Release 1.0 is commit 814f1d8.** Run R4 built it from a clean checkout, with build/ empty, by
-`make signoff` (which ends with `make own-checks` and `make views`): every stage, both sign-off runs,
-every own script and all 22 views, in 5 hours 4 minutes. The clone was made at 7abf7c4 and pulled
-to 814f1d8 before the first stage whose inputs the two commits differ in (runs/closure_r8.rst). Release 1.0 is **not
-signed off**: fec_phy gives SIGNOFF PASS, also under `signoff run --release`, and fec_tile gives
-SIGNOFF OPEN with the one slew pin listed under Open items. `signoff run --release` fails on any open
-item, so it was not run at fec_tile. Chip integration takes the open item with the release
-(doc/integration.rst, section Open items).
+`make signoff` (which ends with `make own-checks` and `make views`): every stage, both sign-off
+runs, every own script and all 22 views, in 5 hours 4 minutes. The clone was made at 7abf7c4 and
+pulled to 814f1d8, which changes only the ECO's two scripts, before the tile's ECO began; the
+partition's ECO, which had already run, ran again at 814f1d8 and wrote the same bytes
+(runs/closure_r8.rst). Release 1.0 is **not signed off**: fec_phy gives SIGNOFF PASS, also under
+`signoff run --release`, and fec_tile gives SIGNOFF OPEN with the one slew pin listed under Open
+items. `signoff run --release` fails on any open item, so it was not run at fec_tile. Chip
+integration takes the open item with the release (doc/integration.rst, section Open items).
 
 ## Open items
 
@@ -136,14 +137,15 @@ tile (runs/closure_r7.rst, runs/closure_r8.rst). In short:
   and M3, and its capacitance rose from 27.8 to 34.9 fF. No swap that keeps the cell's width closes it
   (BUFx6f SLVT 329.1 ps); BUFx10 and larger would. Six attempts (R3b to R3f and the ECO round after the
   route; runs/closure_r5.rst to runs/closure_r8.rst) have not closed it; R3f took it from 3 pins to 1.
-- The ECO cannot route a few nets into the routed tile. Its incremental route stopped on pins without
-  an access point (DRT-1231) at cells that repair did not touch, and did not converge (R3b, R3c, R3e).
-  On R3f's routed database, the router's run with nothing changed began at 574 markers (metal spacing,
-  mostly on M1 and M2), while the layout passed the sign-off deck. The tile's ECO therefore routes the whole
-  layout again on the old global routes (0 markers in R3e, R3f and R4), which moves the slew of single
-  nets by up to 29%, and the round after the route that was to size the last pin's driver is off
-  (commit 814f1d8). Next: repeaters nearer than 130 um on long wires at global routing. A probe with a
-  100 um limit put repeaters on about 600 more nets and left scan_out[68] at -10.7 ps after repair
-  (runs/closure_r8.rst); a limit between 100 and 130 um, or one kept to the scan_out nets, is untried.
+- The ECO cannot route a few nets into the routed tile. Its incremental route stopped on pins
+  without an access point (DRT-1231) at cells that repair did not touch, and did not converge (R3b,
+  R3c, R3e). On R3f's routed database, the router's run with nothing changed began at 574 markers
+  (metal spacing, mostly on M1 and M2), while the layout passed the sign-off deck. The tile's ECO
+  therefore routes the whole layout again on the old global routes (0 markers in R3e, R3f and R4),
+  which moves the slew of single nets by up to 29%, and the round after the route that was to size
+  the last pin's driver is off (commit 814f1d8). Next: repeaters nearer than 130 um on long wires at
+  global routing. A probe with a 100 um limit put repeaters on about 600 more nets and left
+  scan_out[68] at -10.7 ps after repair (runs/closure_r8.rst); a limit between 100 and 130 um, or
+  one kept to the scan_out nets, is untried.
 - Mutant survivors (tile 108, partition 13, 23, 92, 94, 103 and 108), each with its reason in
   runs/bench_mutants.rst. Tile 28 is caught since 8937aee.
