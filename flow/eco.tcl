@@ -36,6 +36,7 @@ read_extraction 10_detail_route eco_before
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 report_state "BEFORE ECO"
+write_endpoint_slack build/$level/reports/endpoints_detail_route
 
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]
@@ -128,6 +129,7 @@ if {$worst_setup < 0 || $worst_hold < $hold_margin / 2.0 || $slew_misses > 0 || 
   # Timing on the new wires.
   read_extraction 11_eco eco_after
   report_state "AFTER ECO"
+  write_endpoint_slack build/$level/reports/endpoints_eco
 
   # POST-ROUTE ROUND
   # A detailed route of every wire moved slew on single long nets by up to a third: in run R3f, a

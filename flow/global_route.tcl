@@ -154,5 +154,6 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_endpoint_slack build/$level/reports/endpoints_global_route
 
 write_db build/$level/9_global_route.odb

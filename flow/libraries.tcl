@@ -110,3 +110,13 @@ proc keep_port_nets {} {
     }
   }
 }
+
+# ENDPOINT SLACK
+# Setup and hold slack of every endpoint within 150 ps of failing, for scripts/stage_shift.py, which
+# compares one stage's estimate with the next stage's wires.
+proc write_endpoint_slack {prefix} {
+  foreach {delay check} {max setup min hold} {
+    report_checks -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint \
+      -slack_max 150 -format end -digits 1 > $prefix.$check.rpt
+  }
+}

@@ -1,17 +1,24 @@
 # SCAN CHAINS
 # Stitched by location once the cells are placed. Each clock's flops are ordered along a snake
-# through bands of rows, falling-edge flops first so that every shift moves one place, and the
-# order is cut into that clock's chains. SDFH has only QN, so every stage inverts.
+# through bands 5.4 um wide, falling-edge flops first so that every shift moves one place, and the
+# order is cut into that clock's chains. SDFH has only QN, so every stage inverts. The bands are
+# rows, or columns where the level's settings ask for them (scan_bands).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set band_height 5.4
+set band_width 5.4
+if {![info exists scan_bands]} {
+  set scan_bands rows
+}
 
-proc snake_order {instances band_height} {
-  global dbu
+proc snake_order {instances band_width} {
+  global dbu scan_bands
   set keyed [list]
   foreach inst $instances {
     lassign [$inst getLocation] x y
-    set band [expr {int($y / ($band_height * $dbu))}]
+    if {$scan_bands eq "columns"} {
+      lassign [list $y $x] x y
+    }
+    set band [expr {int($y / ($band_width * $dbu))}]
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
@@ -91,8 +98,8 @@ foreach clock $scan_chain_clocks {
 }
 
 dict for {clock chains} $chains_of {
-  set order [concat [snake_order [scan_flops $clock fall] $band_height] \
-                    [snake_order [scan_flops $clock rise] $band_height]]
+  set order [concat [snake_order [scan_flops $clock fall] $band_width] \
+                    [snake_order [scan_flops $clock rise] $band_width]]
   set count [llength $chains]
   set total [llength $order]
   puts "Scan: $total $clock flops in $count chains"

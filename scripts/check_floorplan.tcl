@@ -188,6 +188,11 @@ proc check_level {level database} {
         if {[string match $pattern $name]} { set wanted $side }
       }
     }
+    # The top's own chains come in on the north edge, above the strip that holds their flops.
+    if {$level eq "fec_tile" && [regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]
+        && $chain >= $::settings::scan_first_chain} {
+      set wanted north
+    }
     expect {$wanted ne ""} "port $name belongs to no edge"
     expect {[edge_of $bterm] eq $wanted} "port $name on the [edge_of $bterm] edge, not $wanted"
   }

@@ -26,16 +26,30 @@ foreach partition $partitions {
   }
 }
 
-# TOP SCAN PORTS, SOUTH
-# These reach the top's flops over the partitions, so they stand on M7 across the centre.
-set names [list scan_en]
-for {set chain $scan_first_chain} {$chain < $scan_first_chain + [llength $scan_chain_clocks]} {incr chain} {
-  lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set x [snap_to_track M7 [expr {$die_width / 2 - 0.32 * [llength $names] / 2}] x]
-foreach name $names {
-  place_pin -pin_name $name -layer M7 -location [list $x 0] -pin_size {0.032 0.256} -force_to_die_boundary
-  set x [expr {$x + 0.32}]
+# SCAN ENABLE, SOUTH CENTRE
+# It reaches the partitions' own scan_en pins on their south edges, and the top's flops over them on M7.
+set x [snap_to_track M7 [expr {$die_width / 2}] x]
+place_pin -pin_name scan_en -layer M7 -location [list $x 0] -pin_size {0.032 0.256} -force_to_die_boundary
+
+# TOP CHAINS, NORTH
+# The core_clk chains follow one another from west to east (scan_bands in the settings), so chain k
+# takes the k-th of equal slices of the core's width, with its input a quarter and its output three
+# quarters of the way along. The mgmt_clk chain lies in the register block beside the east edge.
+set core_chains [llength [lsearch -all $scan_chain_clocks core_clk]]
+set slice [expr {($die_width - 2 * $core_margin_x) / $core_chains}]
+set chain $scan_first_chain
+foreach clock $scan_chain_clocks {
+  if {$clock eq "core_clk"} {
+    set from [expr {$core_margin_x + ($chain - $scan_first_chain) * $slice}]
+    set places [list [expr {$from + $slice / 4}] [expr {$from + 3 * $slice / 4}]]
+  } else {
+    set places [list [expr {$die_width - $core_margin_x - 2.0}] [expr {$die_width - $core_margin_x - 1.0}]]
+  }
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] place $places {
+    place_pin -pin_name $name -layer M7 -location [list [snap_to_track M7 $place x] $die_height] \
+      -pin_size {0.032 0.256} -force_to_die_boundary
+  }
+  incr chain
 }
 
 # CLOCK AND RESET, NORTH CENTRE

@@ -51,6 +51,13 @@ set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 set scan_first_chain 64
 set scan_chain_clocks [concat [lrepeat 19 core_clk] mgmt_clk]
 
+# The top's chains are cut from a snake through columns of the strip, so that each covers a stretch
+# of it from west to east, and their ports stand on the north edge above that stretch. With the
+# ports at the centre of the south edge, runs R3f and R4 carried every chain end down the channels
+# between the partitions: the scan_out[64] path ran 97 um of M3 in one of them and missed the slew
+# limit, and scan_out[68] was the worst setup path of a probe at global route.
+set scan_bands columns
+
 # CLOCK TREES
 # The SerDes clocks reach only their partition's pin, whose tree lies inside the partition.
 set tree_clock_ports {core_clk mgmt_clk}
