@@ -101,80 +101,15 @@ proc touched_nets {before after pins_before pins_after} {
   return $touched
 }
 
-# The cells that are new, or changed beyond a threshold-voltage swap, since a state; by name.
-proc changed_cells {before} {
-  set changed [dict create]
-  dict for {name state} [cell_state] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-      dict set changed $name 1
-    }
-  }
-  return [dict keys $changed]
-}
-
-# Removes the fill cells that come within a margin (um) of the named cells, so that those can grow or
-# move there; returns how many it removed.
-proc remove_fill_near {names masters margin} {
-  global block
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set grow [expr {round($margin * $dbu)}]
-  set boxes [list]
-  foreach name $names {
-    set box [[$block findInst $name] getBBox]
-    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
-      [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
-  }
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $masters} continue
-    set box [$inst getBBox]
-    foreach window $boxes {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        odb::dbInst_destroy $inst
-        incr removed
-        break
-      }
-    }
-  }
-  return $removed
-}
-
-# Legalizes with every cell but the named ones locked, so that only those move, and frees the others
-# again after it.
-proc legalize_only {names} {
-  global block
-  set moving [dict create]
-  foreach name $names {
-    dict set moving $name 1
-  }
-  set locked [list]
-  foreach inst [$block getInsts] {
-    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set failed [catch {detailed_placement} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {$failed} {
-    error "legalization of [llength $names] changed cells: $message"
-  }
-}
-
-# The detailed route. Should the router stop on a pin without an access point (DRT-1231), the nets
-# of that pin's cell lose their wires too and the router runs again, up to the given number of
-# attempts in all. The router's messages go to a file as well, since its error names the pin only
-# there. Further arguments go to detailed_route as they are.
-proc route_in_detail {name attempts args} {
+# The detailed route. Where the router stops on a pin without an access point (DRT-1231), the nets of
+# that pin's cell lose their wires too and the router runs again, up to the given number of attempts.
+# Its messages go to a file as well, because the error names the pin only there.
+proc route_in_detail {name attempts} {
   global level block
   set router_log build/$level/reports/$name.log
   for {set attempt 1} {1} {incr attempt} {
     utl::teeFileBegin $router_log
-    set failed [catch {detailed_route -output_drc build/$level/reports/route_drc_$name.rpt -verbose 1 {*}$args} \
-      message]
+    set failed [catch {detailed_route -output_drc build/$level/reports/route_drc_$name.rpt -verbose 1} message]
     utl::teeFileEnd
     if {!$failed} {
       return
@@ -378,13 +313,4 @@ proc repair_slew_on_extraction {report target pin_buffer} {
     }
   }
   puts "ECO electrical repair: $sized drivers resized, $buffered partition pins buffered, $left nets left"
-}
-
-# The markers that a detailed route left, from its report; an unreadable report is an error.
-proc route_markers {name} {
-  global level
-  set file [open build/$level/reports/route_drc_$name.rpt]
-  set text [read $file]
-  close $file
-  return [regexp -all {violation type:} $text]
 }
