@@ -700,6 +700,13 @@ through.
 - A partition has 8 chains (scan_in[7:0]). They are shared out among core_clk, rx_clk and tx_clk in
   proportion to each domain's flops, with at least one chain for each.
 - The top has 20 chains of its own (tile scan_in[83:64]), 19 for core_clk and one for mgmt_clk, so that its 8,986 flops (first synthesis) stay under about 500 a chain.
+- The top's core_clk flops are ordered along a snake through columns of the strip, 5.4 um wide, from
+  west to east, and cut into 19 equal chains, so that chain 64 + k covers about the k-th nineteenth of
+  the strip's width. Its scan_in and scan_out pins stand on the north edge above that stretch, a quarter
+  and three quarters of the way along it. The mgmt_clk chain lies in the register block, and its pins
+  stand at the east end of the north edge. No chain end then runs down a channel between partitions,
+  as every one did in runs R3f and R4 with the pins at the centre of the south edge.
+- The partitions' chains keep a snake through rows, and their pins stand under each partition.
 - The first stage of a synchronizer is never the end of a chain.
 - ASAP7's SDFHx1 has only QN, so a chain inverts wherever it passes one. The shift simulation through
   every chain, which is one of our own checks, allows for that.
@@ -812,7 +819,10 @@ ports                                           edge             place
 =============================================== ================ ==========================================
 serdes_rx_data, serdes_tx_data, rx_clk, tx_clk, south            under partition i
 rx_rst_n, tx_rst_n of phy i
-scan_en, scan_in, scan_out                      south
+scan_en, scan_in[63:0], scan_out[63:0]          south            scan_en at the centre, the rest under
+                                                                 partition i
+scan_in[83:64], scan_out[83:64]                 north            above the stretch of the strip that
+                                                                 each chain covers
 link_rx_*, link_tx_* of phy i                   north            above column i
 core_clk, core_rst_n                            north            centre
 reg_*, mgmt_clk, mgmt_rst_n                     east
