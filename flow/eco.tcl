@@ -52,7 +52,15 @@ if {$worst_setup >= 0 && $worst_hold >= $hold_margin / 2.0 && $slew_misses == 0 
   global_route -start_incremental
   keep_port_nets
   apply_routing_repair_settings
+  # A level that routes every wire again after the repair holds its cells' inputs to a lower limit
+  # (eco_slew_limit) during it, because a wire rebuilt beside new neighbours can come out slower.
+  if {[info exists eco_slew_limit]} {
+    set_max_transition $eco_slew_limit [current_design]
+  }
   repair_slew_on_extraction build/$level/reports/eco_slew.rpt $eco_slew_target $eco_pin_buffer
+  if {[info exists eco_slew_limit]} {
+    set_max_transition 1e6 [current_design]
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent

@@ -5,6 +5,10 @@
 # routed globally into the old guides and the whole layout is routed again in detail on them.
 set eco_route guides
 
+# That route moves single wires' slew by up to 29%, so the electrical repair ahead of it keeps every
+# cell input under 245 ps, not the cells' 320 ps (derived in the plan, under the ECO).
+set eco_slew_limit 245
+
 # Setup repair keeps to sizing, threshold voltage and pin swaps. A new net would be judged on
 # wire-load models, which read far better than the wire that the router then builds.
 set eco_setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
