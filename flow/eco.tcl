@@ -13,9 +13,8 @@ if {![info exists eco_slew_target]} {
 if {![info exists eco_pin_buffer]} {
   set eco_pin_buffer BUFx4_ASAP7_75t_R
 }
-set route_mode [expr {[info exists eco_route] ? $eco_route : "incremental"}]
-if {$route_mode ni {incremental guides}} {
-  error "eco_route $route_mode: not incremental or guides"
+if {![info exists eco_route_passes]} {
+  set eco_route_passes 7
 }
 set setup_args [expr {[info exists eco_setup_args] ? $eco_setup_args : {}}]
 if {![info exists eco_hold_margin]} {
@@ -52,8 +51,8 @@ if {$worst_setup >= 0 && $worst_hold >= $hold_margin / 2.0 && $slew_misses == 0 
   global_route -start_incremental
   keep_port_nets
   apply_routing_repair_settings
-  # A level that routes every wire again after the repair holds its cells' inputs to a lower limit
-  # (eco_slew_limit) during it, because a wire rebuilt beside new neighbours can come out slower.
+  # A level can hold its cells' inputs to a lower limit (eco_slew_limit) during this repair, because a
+  # wire rebuilt beside new neighbours can come out slower.
   if {[info exists eco_slew_limit]} {
     set_max_transition $eco_slew_limit [current_design]
   }
@@ -69,9 +68,8 @@ if {$worst_setup >= 0 && $worst_hold >= $hold_margin / 2.0 && $slew_misses == 0 
   check_placement -verbose
 
   # ROUTING
-  # Nets whose pins changed or whose cells moved lose their wires. In incremental mode the router puts
-  # them into the old wiring and the fill follows. In guides mode every wire goes after the incremental
-  # global route, and the whole layout is routed again on the guides with the fill already in place.
+  # Nets whose pins changed or whose cells moved lose their wires, and the router puts them into the
+  # old wiring.
   set after [cell_state]
   set touched [touched_nets $before $after $pins_before [net_pins]]
   set removed 0
@@ -82,22 +80,44 @@ if {$worst_setup >= 0 && $worst_hold >= $hold_margin / 2.0 && $slew_misses == 0 
   }
   set cleared [destroy_wires [dict values $touched]]
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
-  if {$route_mode eq "guides"} {
-    incr cleared [destroy_wires [$block getNets]]
+  puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
+    [dict size $touched] nets touched, $cleared wires cleared"
+
+  # The router checks a routed net's non-default rule against the supply rails, which its first route
+  # does not, so every via of a clock trunk beside a rail becomes a marker once the layout is read
+  # back. The rules come off the nets for this route and go back on after it.
+  set rules [dict create]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rules [$net getName] [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  set failed [catch {route_in_detail eco_route 3 -droute_end_iter $eco_route_passes} message]
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  if {$failed} {
+    puts "ECO: the incremental route failed: $message"
+  } elseif {[set markers [route_markers eco_route]] > 0} {
+    puts "ECO: the incremental route left $markers markers after [expr {$eco_route_passes + 1}] passes"
+    set failed 1
+  }
+
+  # Should the incremental route fail, every wire goes and the whole layout is routed again on its
+  # guides, with the fill in place first.
+  if {$failed} {
+    puts "ECO: every net is routed again on its guides"
+    destroy_wires [$block getNets]
+    filler_placement $fill_masters
+    check_placement -verbose
+    global_connect
+    route_in_detail eco_route_all 6
+  } else {
     filler_placement $fill_masters
     check_placement -verbose
     global_connect
   }
-  puts "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed,\
-    [dict size $touched] nets touched, $cleared wires cleared ($route_mode route)"
-
-  route_in_detail eco_route 6
-
-  if {$route_mode eq "incremental"} {
-    filler_placement $fill_masters
-  }
-  check_placement -verbose
-  global_connect
 
   write_db build/$level/11_eco.odb
 

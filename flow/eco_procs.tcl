@@ -103,13 +103,15 @@ proc touched_nets {before after pins_before pins_after} {
 
 # The detailed route. Where the router stops on a pin without an access point (DRT-1231), the nets of
 # that pin's cell lose their wires too and the router runs again, up to the given number of attempts.
-# Its messages go to a file as well, because the error names the pin only there.
-proc route_in_detail {name attempts} {
+# Its messages go to a file as well, because the error names the pin only there. Further arguments go
+# to detailed_route.
+proc route_in_detail {name attempts args} {
   global level block
   set router_log build/$level/reports/$name.log
   for {set attempt 1} {1} {incr attempt} {
     utl::teeFileBegin $router_log
-    set failed [catch {detailed_route -output_drc build/$level/reports/route_drc_$name.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc build/$level/reports/route_drc_$name.rpt -verbose 1 {*}$args} \
+      message]
     utl::teeFileEnd
     if {!$failed} {
       return
@@ -313,4 +315,13 @@ proc repair_slew_on_extraction {report target pin_buffer} {
     }
   }
   puts "ECO electrical repair: $sized drivers resized, $buffered partition pins buffered, $left nets left"
+}
+
+# The markers that a detailed route left, from its report; a missing report is an error.
+proc route_markers {name} {
+  global level
+  set file [open build/$level/reports/route_drc_$name.rpt]
+  set text [read $file]
+  close $file
+  return [regexp -all {violation type:} $text]
 }

@@ -1,12 +1,8 @@
 # ECO SETTINGS
 
-# The router does not finish an incremental route into this level's old wiring (pins without an
-# access point on untouched cells, and markers that grow with each retry), so the touched nets are
-# routed globally into the old guides and the whole layout is routed again in detail on them.
-set eco_route guides
-
-# That route moves single wires' slew by up to 29%, so the electrical repair ahead of it keeps every
-# cell input under 245 ps, not the cells' 320 ps (derived in the plan, under the ECO).
+# Should the incremental route fail, every wire is routed again, and that moves single wires' slew by
+# up to 29%. The electrical repair therefore keeps every cell input under 245 ps, not the cells'
+# 320 ps (derived in the plan, under the ECO).
 set eco_slew_limit 245
 
 # Setup repair keeps to sizing, threshold voltage and pin swaps. A new net would be judged on
