@@ -6,10 +6,10 @@ KLAYOUT ?= klayout
 export FLOW_HOME
 
 # Thread counts are pinned by level, since the detailed router's result depends on them: the
-# partition's runs were made with 4 and the tile's with 8. THREADS=N on the command line sets both,
-# and then a run need not repeat a recorded one.
+# partition's runs are made with 4 and the tile's with 12 (8 up to run R4). THREADS=N on the command
+# line sets both, and then a run need not repeat a recorded one.
 THREADS_fec_phy ?= $(or $(THREADS),4)
-THREADS_fec_tile ?= $(or $(THREADS),8)
+THREADS_fec_tile ?= $(or $(THREADS),12)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
