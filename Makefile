@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 LEVELS := fec_phy fec_tile
 
-.PHONY: all model model-check test-units bench coverage mutants xcheck ci ci-early clean
+.PHONY: all model model-check test-units bench coverage mutants mutant-checks xcheck ci ci-early clean
 
 all: bench
 
@@ -42,6 +42,11 @@ mutants:
 	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/$$level.mutants || exit 1; \
 	done
 
+# Survivors of the mutants check: proofs against the design and a run of the partition's bench, each
+# row of tests/cases/mutant_checks.txt with the result it must give
+mutant-checks:
+	scripts/mutant_checks.sh
+
 # OWN CHECKS
 xcheck:
 	scripts/xcheck.sh
@@ -50,7 +55,7 @@ include flow/flow.mk
 include scripts/own.mk
 
 # CONTINUOUS INTEGRATION
-ci: model-check test-units xcheck bench coverage mutants ci-flow ci-early
+ci: model-check test-units xcheck bench coverage mutants mutant-checks ci-flow ci-early
 
 # Early sign-off on the placed partition and on the top's synthesized netlist. CI does not route the
 # partition, so the top is synthesized here with fec_phy as a black box instead of its abstract.

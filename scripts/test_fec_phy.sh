@@ -2,20 +2,22 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/fec_phy_rtl/sim
+# A copy of the RTL and its own output folder may be given, for a mutant
+rtl=${1:-rtl}
+out=${2:-build/fec_phy_rtl/sim}
 mkdir -p "$out"
 
 sources=(
-  rtl/fec_pkg.sv
-  rtl/sync_cell.sv
-  rtl/reset_sync.sv
-  rtl/rx_elastic.sv
-  rtl/rx_align.sv
-  rtl/rx_syndrome.sv
-  rtl/tx_encoder.sv
-  rtl/tx_fifo.sv
-  rtl/tx_gearbox.sv
-  rtl/fec_phy.sv
+  "$rtl/fec_pkg.sv"
+  "$rtl/sync_cell.sv"
+  "$rtl/reset_sync.sv"
+  "$rtl/rx_elastic.sv"
+  "$rtl/rx_align.sv"
+  "$rtl/rx_syndrome.sv"
+  "$rtl/tx_encoder.sv"
+  "$rtl/tx_fifo.sv"
+  "$rtl/tx_gearbox.sv"
+  "$rtl/fec_phy.sv"
   tests/fec_phy_tb.sv
 )
 
