@@ -605,5 +605,10 @@ the SerDes, rx and tx clock ports and the scan ports on the south edge.
      - south
      - chain outputs (tied 0 in the RTL)
 
-syn_valid comes at most 5 core cycles after block B's rxb_valid. A ``txb_`` transfer follows the same rule as
-link_tx: a block moves in a cycle in which txb_valid and txb_ready are both 1 at the clock edge.
+syn_valid comes at most 5 core cycles after block B's rxb_valid. rxb_addr and rxb_data are defined only in a
+cycle in which rxb_valid is 1, and syn_addr, syn_kind, syn_syndrome, syn_header and syn_age only in a cycle
+in which syn_valid is 1. In other cycles they may change, and the top uses them only with their valid.
+
+A ``txb_`` transfer follows the same rule as link_tx: a block moves in a cycle in which txb_valid and
+txb_ready are both 1 at the clock edge. txb_valid may be 1 in any cycle, during a reset of the partition
+too, and a block offered while txb_ready is 0 is not taken.
