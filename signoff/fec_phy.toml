@@ -5,6 +5,13 @@ design = "designs/fec_phy.json"
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# PARTITION BENCH
+# The partition's own bench drives its ports directly, with offers in any cycle, so it counts beside the
+# tile's bench in coverage and mutants.
+[[extra_bench]]
+top = "fec_phy_tb"
+files = ["tests/fec_phy_tb.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -992,6 +992,7 @@ module fec_phy_tb;
     run_cycles(3);
     rx_rst_n = 1'b1;
     tx_rst_n = 1'b1;
+    // Offers start while the transmit path is still in reset, where none may be taken
     traffic_on = 1;
     wait_lock("start", 12000);
 
