@@ -39,9 +39,9 @@ Run R4 built both levels from a clean checkout of commit 814f1d8 (release 1.0, b
 | queue overflow: dropped codewords marked and counted | every drop | 18 of 18 | bench burst, 8937aee |
 | burst runs on both levels' final netlists (sustained, burst, workload) | every run passes | 3 of 3, figures as on the RTL | own bursts, R4, 814f1d8 (runs/bench_bursts_netlist.rst, runs/closure_r8.rst) |
 | decode from syndrome to correction write, no wait | at most 16 cycles | 15 to 16 | bench model, 8937aee |
-| mutants caught, fec_tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, 8937aee |
-| mutants caught, fec_phy | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff mutants, 8937aee |
-| coverage, lines and branches (in CI) | 90% | tile 100% / 100%, partition 100% / 100% | signoff coverage, 8937aee |
+| mutants caught, fec_tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, B4, 19757bb |
+| mutants caught, fec_phy | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff mutants, B4, 19757bb |
+| coverage, lines and branches (in CI) | 90% | tile 100% / 100%, partition 100% / 100% | signoff coverage, B4, 19757bb |
 | gate-level bench on the partition's netlists | every run passes | 24 of 24 | signoff gatesim, R4, 814f1d8 |
 | routed setup slack at SS / hold at FF, fec_phy | at least 0 | +34.6 ps / +9.8 ps | signoff, R4, 814f1d8 |
 | die area, fec_phy | at most 5,221 um2 | 5,047.7 um2 | signoff, R4, 814f1d8 |
@@ -86,8 +86,8 @@ The test command, which CI runs:
 
 It checks the reference model and its generated vectors, runs the unit benches, the four-state check,
 `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` at both levels, the
-partition's flow through global placement with its constraint and floorplan checks, and
-`signoff run --early` at both levels. It took 16.5 minutes from a clean clone with an empty HOME at
+mutant checks, the partition's flow through global placement with its constraint and floorplan checks,
+and `signoff run --early` at both levels. It took 16.5 minutes from a clean clone with an empty HOME at
 commit 814f1d8.
 
 Other targets:
@@ -102,6 +102,7 @@ Other targets:
 | `make views` | the hand-off views of both levels in build/views (below) |
 | `make own-checks` | our own sign-off scripts on every routed level; summary in build/own/summary.txt |
 | `make coverage` | `signoff run --only coverage` at both levels |
+| `make mutant-checks` | proofs of the mutants check's survivors against the design, and the partition bench on the tile's survivor (about 80 s) |
 
 ## Hand-off views
 
@@ -147,5 +148,7 @@ tile (runs/closure_r7.rst, runs/closure_r8.rst). In short:
   global routing. A probe with a 100 um limit put repeaters on about 600 more nets and left
   scan_out[68] at -10.7 ps after repair (runs/closure_r8.rst); a limit between 100 and 130 um, or
   one kept to the scan_out nets, is untried.
-- Mutant survivors (tile 108, partition 13, 23, 92, 94, 103 and 108), each with its reason in
-  runs/bench_mutants.rst. Tile 28 is caught since 8937aee.
+- Mutant survivors (tile 108, partition 13, 23, 92, 94, 103 and 108) stay in the sign-off's count, above
+  its bars. Run B4 answers each (runs/bench_mutants.rst): the partition bench catches tile 108 at the
+  partition's ports, partition 13 is proved equivalent, 94 equivalent under fec_phy's reset order, and
+  23, 92, 103 and 108 equal in every syn_valid cycle. `make mutant-checks` repeats these in CI.
