@@ -338,6 +338,9 @@ figures keep the survivors that B4 proves. These remain in its count:
   specification leaves free.
 - fec_tile 108: caught at the partition's ports, not reachable at the tile's.
 
+``make ci`` passed on the sources of commit 19757bb, limited to four cores, in 23 minutes. The mutant
+checks take about 80 s of that.
+
 Not run
 ~~~~~~~
 
