@@ -951,6 +951,66 @@ between the levels lies in the port paths, which the derated views now carry to 
 The SerDes and scan budgets of a partition add 40 ps to the tile's (750 ps against 710, and 490 ps
 against 450) for the tile's port buffer, about 25 ps at SS, and its wires of a few microns.
 
+Repair margins
+==============
+
+Each routing stage repairs on its own estimate of the wires, and the next stage reads different wires.
+The margins below are taken from what the stages did to the same endpoints and pins in earlier runs.
+
+Global routing
+--------------
+
+Global routing's repair works on its own estimate of the wires, so the detailed route moves every
+endpoint's slack. In run R5 the tile's endpoints within 60 ps of failing moved as follows from the
+estimate after repair to the extraction of the detailed route (scripts/stage_shift.py on the
+endpoint reports that the two stages write; a positive loss is slack lost):
+
+=============================== ======== ============ ============ =========== ========== ==========
+class                           count    worst at GR  worst after  median loss 95% loss   max loss
+                                                      DR
+=============================== ======== ============ ============ =========== ========== ==========
+setup, core_clk flop D          1,562    +5.6         -1.5         -1.6        19.3       52.0
+setup, partition inputs         3        +46.0        +57.1        -11.1       -6.5       -6.5
+hold, core_clk flop D           6,545    +15.1        +7.7         1.1         2.9        19.5
+hold, core_clk flop SI          8,617    +14.9        +9.7         0.6         2.5        15.5
+hold, partition inputs          24       +16.0        +12.9        5.3         9.9        10.1
+hold, link-layer ports          663      +37.3        +35.0        3.0         6.0        19.4
+hold, register file pins        1,281    +15.1        +11.3        -8.4        3.8        10.0
+=============================== ======== ============ ============ =========== ========== ==========
+
+- Setup. The median endpoint gains a little, and 95% lose at most 19.3 ps, which the setup margin of
+  20 ps covers. The largest loss (52 ps, at a syndrome-queue register) is on a single path, which the
+  ECO's sizing mends on the extracted wires. A margin for the tail would oversize every path for a few,
+  so the setup margin stays at 20 ps. Global routing's repair ended at +5.6 ps, short of that margin,
+  so the detailed route read -1.5 ps at one endpoint.
+- Hold. 95% of every class lose at most 10 ps, and the largest single loss is 19.5 ps. The margin of
+  15 ps covers the classes to their 95th percentile with 5 ps to spare, and the detailed route read
+  +7.7 ps with no miss.
+- Slew. Global routing's repair keeps every pin 15% under its limit. Run R3b measured the estimate up to
+  8.5% under the extraction, and R5's detailed route had two pins over 320 ps (329.3 and 328.4 ps at
+  SS), both mended in the ECO.
+- In runs R3f and R4 the tile's worst setup moved 44 ps, from +16.2 ps at global routing to -27.6 ps
+  after the detailed route (its endpoint was not recorded). Then the top's scan ports stood at the south
+  edge, and their wires ran down the channels between the partitions; a scan output was the worst
+  setup endpoint of the wire-length probe at global routing. No scan port is among R5's setup
+  endpoints within 60 ps.
+
+The routed tile of R5 thus came out of the detailed route at -1.5 ps of setup, +7.7 ps of hold and two
+slew pins over the limit. The ECO only resized 127 cells (62 of them to another threshold voltage),
+added three buffers (two for hold, one at an SRAM pin) and routed the 297 nets that it touched.
+
+ECO
+---
+
+The ECO repairs on the extraction of the detailed route and then routes only the nets that it touched,
+so an untouched wire keeps the extraction that the repair read. Should that route fail, every wire is
+routed again on its guides. A rebuilt wire can come out slower, because its neighbours change: in run
+R3f the ECO's route of every wire took one 166 um wire of the scan_out[64] path from 260.8 ps to
+335.6 ps at SS, 29% more, on the same layers and length, with its extracted capacitance up from 27.8 to
+34.9 fF. The tile's electrical repair in the ECO therefore holds every cell input to 245 ps, which is
+320 ps divided by 1.29 with about 1.5% to spare for the step between this extraction and sign-off's. The
+partition's ECO has not needed a full route, and its repair keeps the cells' own limits.
+
 Power and IR drop
 =================
 
