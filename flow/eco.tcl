@@ -62,7 +62,21 @@ if {$worst_setup >= 0 && $worst_hold >= $hold_margin / 2.0 && $slew_misses == 0 
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args
   unset_dont_use [get_lib_cells */HB*]
+  # A partition's fast view can read more hold slack at its scan inputs than flat timing does. A level
+  # that sets eco_partition_scan_hold lowers the minimum input delay of the scan ports of the
+  # partitions' chains by that many ps for the hold repair, and puts it back after.
+  if {[info exists eco_partition_scan_hold]} {
+    set scan_clocks [partition_scan_clocks]
+    dict for {port clock} $scan_clocks {
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$eco_partition_scan_hold}] [get_ports $port]
+    }
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  if {[info exists eco_partition_scan_hold]} {
+    dict for {port clock} $scan_clocks {
+      set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+    }
+  }
 
   detailed_placement
   check_placement -verbose

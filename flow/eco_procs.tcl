@@ -325,3 +325,19 @@ proc route_markers {name} {
   close $file
   return [regexp -all {violation type:} $text]
 }
+
+# The scan_in ports of the partitions' chains and their clocks: chain 8i is on rx_clk of phy i, chain
+# 8i+1 on its tx_clk and the other six on core_clk, as the tile's constraints give them.
+proc partition_scan_clocks {} {
+  set clocks [dict create]
+  for {set chain 0} {$chain < 64} {incr chain} {
+    set phy [expr {$chain / 8}]
+    switch -- [expr {$chain % 8}] {
+      0 { set clock rx_clk$phy }
+      1 { set clock tx_clk$phy }
+      default { set clock core_clk }
+    }
+    dict set clocks "scan_in\[$chain\]" $clock
+  }
+  return $clocks
+}
