@@ -146,3 +146,48 @@ did not run. On the extraction of the new wires:
 with no slew or capacitance miss. From the detailed route to the ECO, on the same extraction rules, 95%
 of the setup endpoints lost at most 0.8 ps and 95% of the hold endpoints at most 2.3 ps. The route
 check found 749 and 333 markers on its two grids, none on both, so no net was routed again.
+
+Sign-off of the first build
+---------------------------
+
+``make -j2 signoff`` ran from an empty build folder (09:37 to 13:13 UTC, restarted twice while the
+partition was in its ECO, at the two ECO commits, and with the tile on 12 threads from commit c57a420).
+fec_phy gave SIGNOFF PASS (27 passed). fec_tile gave SIGNOFF FAIL with 27 passed, on two items that
+the design does not fail:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 17 items passed
+           fail pending/slew/func/SS: nothing fails under the pending row fec_tile:electrical:slew/func/SS: remove the row
+           (and the same for func/TT, shift/SS and shift/TT)
+   FAIL  record       14 of 16 items passed
+           fail cell_area_um2: 8845.5, recorded as 9043.9 (within 181)
+           fail wire_length_um: 5.7126e+05, recorded as 5.8803e+05 (within 1.18e+04)
+
+Every slew and capacitance item passed at every corner and mode (worst g_phy[6].u_phy/txb_data[24],
+145.8 ps against the partition pin's 150 ps), so the four rows of signoff/pending went, and a run with
+``--record`` wrote the new figures. Setup was +17.3 ps at SS, hold +8.8 ps at FF, clock slew 23.2 ps
+at TT, static IR drop 1.27% (VDD) and 1.39% (VSS), power 168.3 mW.
+
+The own scripts then passed but one:
+
+.. code-block:: text
+
+   FAIL flat_timing: worst setup 22.8 ps (func SS, TNS 0.0), worst hold -1.8 ps (func FF, TNS -1.8)
+
+   Startpoint: scan_in[22] (input port clocked by core_clk)
+   Endpoint: g_phy[2].u_phy/u_rx_align/coarse[73]$_DFFE_PP_
+    202.7  202.7   clock network delay (propagated)
+     11.9  215.3 v input10366/Y (BUFx2_ASAP7_75t_R)
+     18.9  234.3 v g_phy[2].u_phy/input1601/Y (BUFx2_ASAP7_75t_R)
+     19.4  253.7 v g_phy[2].u_phy/u_rx_align/coarse[73]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+    246.9  246.9   clock network delay (propagated)
+             -1.8   slack (VIOLATED)
+
+The ECO, which times the partitions through their fast view, read +13.4 ps at the same pin
+(g_phy[2].u_phy/scan_in[6]), 15.2 ps more than flat timing; g_phy[0] and g_phy[7] read +13.8 and
++14.4 ps there. In R4 flat hold was +4.2 ps. The view's hold arc is the partition's own, and the
+difference lies in the partition's clock arrival at its first flop against the tile's mean arrival,
+which the view does not carry exactly. Commit 5109263 lowers the minimum input delay of the
+partitions' 64 scan_in ports by 15 ps during the tile ECO's hold repair (and restores it after), so
+that these paths are repaired to 23 ps in the views. The tile was then built again from its ECO.

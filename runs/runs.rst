@@ -285,3 +285,17 @@ figure. Each run has its own record in this folder.
      - detailed route and ECO route: 0 markers; sign-off drc passed
      - 9,043.9 (sign-off)
      - closure_r8.rst
+   * - R5 (empty build folder)
+     - 8976e65
+     - both
+     - ``make -j2 signoff`` with the top's chain pins on the north edge, the ECO's incremental route
+       with the non-default rules off, the tile on 12 threads: fec_phy SIGNOFF PASS, fec_tile SIGNOFF
+       FAIL only on its four stale pending rows and the record (slew met at every pin); own
+       flat_timing -1.8 ps hold at a partition's scan input, every other own script passes
+     - -1.5 after detailed route, +19.2 after the ECO (sign-off +17.3)
+     - 0
+     - +7.7 after detailed route, +8.8 after the ECO (sign-off +8.8)
+     - 0
+     - detailed route 0 markers; ECO incremental route 3,228 to 0 in six passes; sign-off drc passed
+     - 8,845.5 (sign-off)
+     - closure_r9.rst

@@ -14,16 +14,16 @@ fec_phy,synth_cells,20296
 fec_phy,timed_endpoints,14162
 fec_phy,wire_length_um,94413.1
 fec_tile,bench_decode_interval_cycles,4
-fec_tile,cell_area_um2,9043.94
+fec_tile,cell_area_um2,8845.54
 fec_tile,core_area_um2,66962.2
 fec_tile,die_area_um2,67572.7
 fec_tile,excepted_endpoints,360
 fec_tile,exceptions,9
-fec_tile,hold_slack_ns,0.007764
+fec_tile,hold_slack_ns,0.008777
 fec_tile,max_delays_ns,10.9412
 fec_tile,period_ns,0.94118
-fec_tile,power_mw,168.412
-fec_tile,setup_slack_ns,0.01505
+fec_tile,power_mw,168.251
+fec_tile,setup_slack_ns,0.017338
 fec_tile,synth_cells,52051
 fec_tile,timed_endpoints,46770
-fec_tile,wire_length_um,588034
+fec_tile,wire_length_um,571258
