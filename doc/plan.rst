@@ -916,10 +916,10 @@ hold delay, wire and setup.
 ports                            worst flight     outside budget   inside (941 - 30 -    inside used, R2
                                  at the tile                        outside)              partition
 ================================ ================ ================ ===================== =================
-cfg_*, txb_valid, txb_data,      526 ps (cfg_rx_  560 ps           351 ps                226 ps (txb_data)
+cfg_*, txb_valid, txb_data,      526 ps (cfg_rx\_ 560 ps           351 ps                226 ps (txb_data)
 dec_* (inputs)                   enable, phy 0)
 core_rst_n                       292 ps (phy 6)   376.5 ps         534 ps                481 ps
-syn_* (outputs)                  679 ps (syn_     690 ps           221 ps                198 ps
+syn_* (outputs)                  679 ps (syn\_    690 ps           221 ps                198 ps
                                  kind, phy 1)
 rxb_*, txb_ready, sts_*          under 679 ps     600 ps           311 ps                292 ps (rxb_valid)
 ================================ ================ ================ ===================== =================
@@ -997,7 +997,11 @@ hold, register file pins        1,281    +15.1        +11.3        -8.4        3
 
 The routed tile of R5 thus came out of the detailed route at -1.5 ps of setup, +7.7 ps of hold and two
 slew pins over the limit. The ECO only resized 127 cells (62 of them to another threshold voltage),
-added three buffers (two for hold, one at an SRAM pin) and routed the 297 nets that it touched.
+added six buffers (five for hold, one at an SRAM pin) and routed the 303 nets that it touched.
+
+The hold repair of the tile's ECO keeps 15 ps more on the paths from the tile's scan ports into the
+partitions' chains. There the partitions' fast views read up to 15.2 ps more hold slack than flat
+timing (run R5: +13.4 ps in the view against -1.8 ps flat at g_phy[2].u_phy/scan_in[6]).
 
 ECO
 ---

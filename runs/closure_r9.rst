@@ -1,7 +1,8 @@
 R5: chain ends in the strip, and an incremental ECO route that starts clean
 ===========================================================================
 
-Run R5 rebuilds both levels from an empty build folder with the flow of commit COMMIT. It answers the
+Run R5 rebuilds both levels from an empty build folder with ``make -j2 signoff``, started at commit
+5f7f91a, restarted at 16d2098 and c57a420 and finished at 5109263 (section Release build below). It answers the
 three causes behind the tile's open slew pin of R3f and R4 (wire12456/A, 335.6 ps at SS against
 320 ps): where the top's scan chains end, why the router could not route an ECO into the routed tile,
 and how far the routing stages move slack and slew from one stage to the next.
@@ -150,8 +151,9 @@ check found 749 and 333 markers on its two grids, none on both, so no net was ro
 Sign-off of the first build
 ---------------------------
 
-``make -j2 signoff`` ran from an empty build folder (09:37 to 13:13 UTC, restarted twice while the
-partition was in its ECO, at the two ECO commits, and with the tile on 12 threads from commit c57a420).
+``make -j2 signoff`` ran from an empty build folder from 09:37 UTC. It was restarted at 10:27 and 10:29,
+at commits 16d2098 (the ECO's plan) and c57a420 (the tile on 12 threads), once the partition had been
+routed; its ECO and every stage of the tile then ran at c57a420's flow. It ended at 13:13.
 fec_phy gave SIGNOFF PASS (27 passed). fec_tile gave SIGNOFF FAIL with 27 passed, on two items that
 the design does not fail:
 
@@ -191,3 +193,62 @@ difference lies in the partition's clock arrival at its first flop against the t
 which the view does not carry exactly. Commit 5109263 lowers the minimum input delay of the
 partitions' 64 scan_in ports by 15 ps during the tile ECO's hold repair (and restores it after), so
 that these paths are repaired to 23 ps in the views. The tile was then built again from its ECO.
+
+Release build
+-------------
+
+At commit 5109263, ``make -j2 signoff`` in the same build folder found every stage up to date except
+the two ECOs, whose scripts had changed. The partition's ECO wrote the same database again, so its
+route check and views stayed as they were. The tile's ECO repaired hold at five endpoints (two before),
+with the three paths into the partitions' scan inputs among them:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   ECO: 6 cells added, 0 removed, 303 nets touched, 297 wires cleared
+   markers after each pass    3152  129  55  1  1  0
+   AFTER ECO              worst slack max 19.5   min 8.8   tns max 0.0
+
+Sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_phy: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fec_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` gave the same at both levels (fec_phy on the same partition, from commit
+8976e65's configuration, which 5109263 does not change; fec_tile at 5109263).
+
+======================================== ================== ================== =================
+figure (fec_tile)                        R4                 R5, first build    R5, release
+======================================== ================== ================== =================
+setup at SS, sign-off                    +15.1 ps           +17.3 ps           +17.5 ps
+hold at FF, sign-off                     +7.8 ps            +8.8 ps            +8.8 ps
+pins over the slew limit                 1 (335.6 ps)       0                  0
+worst slew (partition pin, 150 ps)       not read           145.8 ps           145.8 ps
+clock slew at TT                         32.7 ps            23.2 ps            23.2 ps
+static IR, VDD / VSS                     1.27% / 1.34%      1.27% / 1.39%      1.27% / 1.39%
+power on the workload (TT)               168.4 mW           168.3 mW           168.3 mW
+cell area                                9,043.9 um2        8,845.5 um2        8,845.8 um2
+flat setup / hold (own)                  +18.1 / +4.2 ps    +22.8 / -1.8 ps    +24.2 / +3.6 ps
+core_clk insertion / skew (own)          426.5 / 82.2 ps    433.8 / 86.9 ps    434.6 / 87.4 ps
+hold-buffer area (own)                   4.29%              2.28%              2.29%
+ECO: nets routed again                   69,223 (all)       297                297
+======================================== ================== ================== =================
+
+The own scripts ran twice on the release build. Started separately once the GDS was written, they read
+the flow's netlists and parasitics (sign-off's were older than the routed database), and all 13
+passed. In ``make signoff`` they read sign-off's netlists and parasitics: 11 passed, with the same
+figures (flat +24.2 ps setup and +3.6 ps hold), and the tile's scan_shift and bursts were still running
+when these records were written. ``make views``, also started separately, built all 22 files.
+
+The layout picture of the release build is runs/images/fec_tile_routed_r5.png.
+
+Not done
+--------
+
+- The routed tile still misses setup by 1.5 ps at one endpoint before the ECO, because global
+  routing's repair stopped at +5.6 ps, short of its margin. Why repair_timing stopped short was not read.
+- The view optimism at the partitions' scan inputs is covered by a margin in the tile's ECO, not
+  mended in the views.
+- The ECO's electrical repair treats an SRAM's pins as a partition's and buffers one of them.

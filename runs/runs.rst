@@ -285,17 +285,32 @@ figure. Each run has its own record in this folder.
      - detailed route and ECO route: 0 markers; sign-off drc passed
      - 9,043.9 (sign-off)
      - closure_r8.rst
-   * - R5 (empty build folder)
-     - 8976e65
+   * - R5, first build (empty build folder)
+     - c57a420
      - both
      - ``make -j2 signoff`` with the top's chain pins on the north edge, the ECO's incremental route
        with the non-default rules off, the tile on 12 threads: fec_phy SIGNOFF PASS, fec_tile SIGNOFF
-       FAIL only on its four stale pending rows and the record (slew met at every pin); own
-       flat_timing -1.8 ps hold at a partition's scan input, every other own script passes
+       FAIL only on its four stale pending rows and the record (slew met at every pin; SIGNOFF PASS
+       under ``--record`` once the rows went); own flat_timing -1.8 ps hold at a partition's scan
+       input, every other own script passes
      - -1.5 after detailed route, +19.2 after the ECO (sign-off +17.3)
      - 0
      - +7.7 after detailed route, +8.8 after the ECO (sign-off +8.8)
      - 0
      - detailed route 0 markers; ECO incremental route 3,228 to 0 in six passes; sign-off drc passed
      - 8,845.5 (sign-off)
+     - closure_r9.rst
+   * - R5, release 1.1
+     - 5109263
+     - both
+     - ``make -j2 signoff`` on the same build: both ECOs again (the partition's with the same bytes), the
+       tile's with hold repair into the partitions' scan inputs; fec_phy and fec_tile SIGNOFF PASS, also
+       ``--release``; own scripts 13 of 13 on the flow's netlists (11 of 13 on sign-off's when recorded, the
+       other two still running); 22 views
+     - +19.5 after the ECO (sign-off +17.5)
+     - 0
+     - +8.8 after the ECO (sign-off +8.8)
+     - 0
+     - ECO incremental route 3,152 to 0 in six passes; sign-off drc passed
+     - 8,845.8 (sign-off)
      - closure_r9.rst
