@@ -14,7 +14,7 @@ On R3f's routed tile, read back from disk with nothing changed, the router's inc
 574 metal-spacing markers after its first pass (205 on M1, 361 on M2, 8 on M5), and a later pass
 stopped on DRT-1231 at a pin that nothing had touched (runs/closure_r8.rst). Its marker report had not
 been read. The same run on the partition is about a third of the size, so it was made there first, on the
-partition routed from commit e5c8b88 (the flow of R4) in the same session (10_detail_route.odb,
+partition routed from commit e5c8b88 (the flow of R4) for this purpose (10_detail_route.odb,
 -droute_end_iter 1, 2 threads):
 
 .. code-block:: text
@@ -39,7 +39,7 @@ The six nets named are exactly the nets with a non-default rule (core_clk, rx_cl
 clknet_0 roots, CTS_NDR_0 to CTS_NDR_2, which the tree builder gives double spacing). The routing stage
 ended at 0 markers on the same wires, so the router's check of a net that is already routed applies
 the rule's spacing to the rails, and its first route does not. With the six rules taken off the nets
-in the session before the run, and nothing else changed, the first pass counted 0 markers and the
+in the OpenROAD session before the run, and nothing else changed, the first pass counted 0 markers and the
 router stopped there. The layout itself is unchanged by this: the sign-off deck passes it, and the
 rule stays on the nets in the database.
 
