@@ -52,10 +52,11 @@ xcheck:
 	scripts/xcheck.sh
 
 include flow/flow.mk
+include flow/eco1.mk
 include scripts/own.mk
 
 # CONTINUOUS INTEGRATION
-ci: model-check test-units xcheck bench coverage mutants mutant-checks ci-flow ci-early
+ci: model-check test-units xcheck bench eco1-bench coverage mutants mutant-checks ci-flow ci-early
 
 # Early sign-off on the placed partition and on the top's synthesized netlist. CI does not route the
 # partition, so the top is synthesized here with fec_phy as a black box instead of its abstract.

@@ -287,6 +287,11 @@ reg_addr is the index of a 32-bit word. Phy i is 0 to 7.
      - read only
      - 0
      - [7:0] block lock of phys 0 to 7, [15:8] codeword lock of phys 0 to 7, [31:16] read 0
+   * - 0x003
+     - CONTROL
+     - read and write
+     - 0
+     - [0] CLEAR_ON_READ, [31:1] read 0 and ignore writes (from release 1.2)
    * - 0x010 + 8i
      - CORRECTED_CODEWORDS_i
      - counter
@@ -314,7 +319,11 @@ reg_addr is the index of a 32-bit word. Phy i is 0 to 7.
      - lock losses of phy i
 
 Every other address reads 0 and ignores writes, and is still acknowledged. Writes to read-only registers are
-ignored. ENABLE, LOCK and the counters are reset by core_rst_n only.
+ignored. ENABLE, LOCK, CONTROL and the counters are reset by core_rst_n only, and mgmt_rst_n leaves them as
+they are. Firmware writes the bits that read 0 as 0.
+
+Every request makes exactly one access in core_clk, in one core cycle between reg_req rising and reg_ack
+rising.
 
 rx_enable[i] 0 stops phy i's syndrome records, so every block of phy i leaves as not checked, while the lock
 logic goes on. tx_enable[i] 0 lets phy i's blocks pass with their FEC field as given. Both are sampled with
@@ -324,7 +333,9 @@ Counters
 --------
 
 - Every counter is 32 bits and saturates at 0xFFFFFFFF.
-- A read has no side effect. A write of any value clears the counter.
+- A write of any value clears the counter.
+- With CLEAR_ON_READ 0 a read has no side effect. With CLEAR_ON_READ 1 a read of a counter returns its value
+  and clears it in the access cycle (see below).
 - A codeword event (corrected, uncorrectable, dropped) is counted before block A of that codeword leaves on
   link_rx. A lock loss is counted within 4 core cycles of the loss.
 - Clean codewords, and codewords while the phy is not codeword-locked or rx_enable is 0, are not counted.
@@ -341,8 +352,27 @@ QUEUE_DROPS_i                 overflow drop, late drop                          
 LOCK_LOSSES_i                 sts_lock_loss pulse of phy i                             +1
 ============================= ======================================================== ===============
 
-Collisions and ordering
-=======================
+Clear on read
+-------------
+
+From release 1.2, CONTROL bit 0 (CLEAR_ON_READ) makes every read of a counter a clearing read. The read
+returns the counter's value and clears the counter in the core cycle in which the value is sampled, so no
+event is lost between a read and a clear. An event in that cycle counts into the new period, exactly as
+with a write. With the bit at 0 the tile behaves as release 1.1 did.
+
+- Only the 40 counter addresses are cleared by a read. A read of any other address, CONTROL included, has
+  no side effect.
+- With CLEAR_ON_READ 1 every event is counted exactly once, either in the value returned by one clearing
+  read or in the counter afterwards. While no period saturates, the returned values and a final read add up
+  to the number of events.
+- Each counter is cleared by its own read. Counters read in separate requests cover different intervals,
+  so only their sums over many periods can be compared.
+- With the bit at 1 there is no read without a clear, so one program must own the counter reads.
+- A core_rst_n alone sets CLEAR_ON_READ back to 0, after which reads no longer clear. Firmware that relies
+  on the bit reads CONTROL back and writes it again when it reads 0.
+- Firmware finds the feature by writing 1 to CONTROL and reading it back. A release 1.1 tile reads 0 there,
+  since 0x003 was an unused word.
+
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +383,9 @@ Collisions and ordering
      - The read returns the value before that cycle's increment.
    * - counter increment in the cycle of a clear (write)
      - The counter becomes that cycle's increment.
+   * - counter increment in the cycle of a clearing read (CLEAR_ON_READ 1)
+     - The read returns the value before that cycle's increment, and the counter becomes that cycle's
+       increment (0, 1 or 2). A saturated counter returns 0xFFFFFFFF and also becomes the increment.
    * - two increments of one counter in one cycle
      - The counter adds the cycle's sum. CORRECTED_SYMBOLS adds 1 or 2 for one result. An engine verdict
        and a header fault of one phy, or an overflow and a late drop of one phy, add 2. The sum saturates.
@@ -373,6 +406,17 @@ Collisions and ordering
        have left reset is taken then, with the address and data present at that time.
    * - mgmt_rst_n asserted while a write is in progress
      - The write is done completely or not at all (the order is free), and it is not acknowledged.
+   * - mgmt_rst_n asserted while a read is in progress
+     - The read is not acknowledged. With CLEAR_ON_READ 1 the counter is cleared or left as it is (the
+       order is free), and a cleared value is lost. A request still raised after the reset is taken as a
+       new read.
+   * - core_rst_n asserted while a read is in progress
+     - The read is not acknowledged. The counters and CONTROL are reset, so a request still raised after
+       the reset is taken as a read with CLEAR_ON_READ 0.
+   * - write to CONTROL followed by a read
+     - The write takes effect before its reg_ack rises, so every later read uses the new value. CONTROL
+       cannot change between a read's request and its acknowledge, since only one request is in progress
+       at a time.
    * - new request raised before reg_ack fell
      - Not allowed. The port ignores reg_req until reg_ack is 0, and then takes the request as new.
    * - link_tx_valid during a transmit reset

@@ -1067,3 +1067,65 @@ branches, three points excluded with their reasons in signoff/fec_tile.toml; fec
 
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, named
 in its commit message, and the levels are rebuilt from synthesis.
+
+Functional ECO 1: clear on read
+===============================
+
+Release 1.2 adds the CONTROL register and its clearing read (interface specification, section Clear on
+read) to the signed-off tile of release 1.1 as an ECO. The released RTL and scripts stay as they are, so
+``make`` still rebuilds release 1.1 to the same database. The change is held in two patches:
+eco/eco1_rtl.patch for rtl/reg_block.sv and eco/eco1_tb.patch for the tile bench. ``make eco1-sources``
+applies both to a copy in build/fec_tile_eco1/src, and the patched bench runs on the patched copy in CI.
+The partition is not touched, and its GDS stays byte for byte that of release 1.1.
+
+Derivation
+----------
+
+No tool computes a functional patch, so we derive one from the netlists. The patched copy is synthesized
+with the tile's own configuration, and the register block of both netlists (module reg_block, kept as a
+module by hierarchical synthesis) is compared with ``scripts/eco_derive.py``:
+
+- Registers keep their names in both netlists, while gates and nets do not. Every net of both is
+  simulated on 16,384 patterns, with inputs and registers matched by name. The command address is drawn
+  mostly from the register map, and the counter words carry runs of ones from their low end, so that
+  carries and saturation are reached.
+- A register whose next state differs, or an output whose value differs, is a target. Each round finds
+  the old nets whose replacement mends targets, from the values that each net must take, and replaces
+  them with a net of either netlist that takes those values. The cells that the new net needs are copied
+  from the new netlist. Where the new logic ends in a fresh cell, that cell drives the old net itself, so
+  the old net's wires to its loads stay. Gates left without loads are removed.
+- The flow took synthesis's buffers out of the routed tile, so they are taken out of the old netlist too,
+  and every old net is named by a cell that exists in the database.
+- ABC's combinational equivalence check (``cec``) then compares the patched register block with the new
+  one, every register cut into an input and an output. Each counterexample joins the patterns and the
+  rounds go on. A target that fails twice is rebuilt from the new netlist down to its registers, with no
+  net taken over on its simulated values alone. The plan is written only once the check passes.
+
+The plan names each new cell with its master and connections, each rewired pin and each removed gate.
+
+Layout
+------
+
+``flow/eco1.tcl`` applies the plan to the routed tile of release 1.1:
+
+- The new cells start at the mean place of the cells on their nets, and only the fill around those places
+  is taken out (8 um to each side and three rows up and down). Every start cell is locked, the detailed
+  placer puts the new cells into the free sites, and the stage fails if a start cell moved.
+- The CONTROL flop takes the clock leaf net of the nearest flop of the register block. It is not a scan
+  flop and stands on no chain, since the chains and their lengths are those of release 1.1.
+- Only the nets whose pins changed lose their wires. The router puts them back into the old wiring with
+  every net's non-default rule taken off for the route, as in the tile's own ECO, and the stage fails if
+  markers remain.
+- The fill goes back, the layout is extracted, and the stage fails unless setup, hold and slew are met.
+  The tile's own scripts then check the route, write the final views and stream the GDS, in a folder
+  whose build/fec_tile is the ECO's.
+
+Its sign-off configuration (signoff/fec_tile_eco1.toml) includes the tile's limits and a [frozen] table
+whose start is the routed tile of release 1.1.
+
+Metal-only alternative
+----------------------
+
+Release 1.1 has no spare cells, so this ECO places new cells and is an all-layer change. A metal-only
+version would have needed spare cells of the new cells' kinds within reach of the register block before
+release 1.1 was taped out (the counts are in the ECO's run record), and the CONTROL flop among them.

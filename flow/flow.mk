@@ -231,11 +231,11 @@ build/views/%.v: build/$$(*F)/final.v
 	cp $< $@
 
 .PHONY: views views-fec_phy views-fec_tile
-views: views-fec_phy views-fec_tile
-	@for file in $(call view_files,fec_phy) $(call view_files,fec_tile); do \
+views: views-fec_phy views-fec_tile views-fec_tile_eco1
+	@for file in $(call view_files,fec_phy) $(call view_files,fec_tile) $(eco1_view_files); do \
 	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
-	@echo "views: $(words $(call view_files,fec_phy) $(call view_files,fec_tile)) files in build/views"
+	@echo "views: $(words $(call view_files,fec_phy) $(call view_files,fec_tile) $(eco1_view_files)) files in build/views"
 views-fec_phy: $(call view_files,fec_phy)
 views-fec_tile: $(call view_files,fec_tile)
 
@@ -306,12 +306,15 @@ ci-flow: build/fec_phy/5_global_place.odb
 	  | tee build/fec_phy/logs/ci_check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 # SIGN-OFF
-# Every level to GDS, then the partition's run ahead of the tile's, which needs its verdict, and our
-# own checks on both. A failing run stops the target; an open one, whose misses stand in
-# signoff/pending, lets it go on.
+# Every level to GDS and the ECO on the tile, then the partition's run ahead of the others, which
+# need its verdict. The tile's and the ECO's runs go side by side, and our own checks follow on every
+# level. A failing run stops the target; an open one, whose misses stand in signoff/pending, lets it
+# go on.
 .PHONY: signoff
-signoff: build/fec_phy/final.gds build/fec_tile/final.gds build/fec_phy/1_synth.v build/fec_tile/1_synth.v
+signoff: build/fec_phy/final.gds build/fec_tile/final.gds build/fec_phy/1_synth.v build/fec_tile/1_synth.v eco1
 	$(SIGNOFF) run signoff/fec_phy.toml
-	$(SIGNOFF) run signoff/fec_tile.toml
+	$(SIGNOFF) run signoff/fec_tile.toml > build/signoff_fec_tile.log 2>&1 & tile=$$!; \
+	  $(SIGNOFF) run signoff/fec_tile_eco1.toml; eco=$$?; \
+	  wait $$tile; tile=$$?; cat build/signoff_fec_tile.log; test $$tile -eq 0 && test $$eco -eq 0
 	$(SUBMAKE) own-checks
 	$(SUBMAKE) views

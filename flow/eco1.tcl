@@ -1,0 +1,322 @@
+source flow/libraries.tcl
+set level $::env(LEVEL)
+read_timing_views $level {SS FF}
+read_db $::env(START_DB)
+apply_dont_use
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+file mkdir build/$level/reports
+source flow/$level/routing.tcl
+source flow/eco_procs.tcl
+source $::env(PLAN)
+set prefix $::env(PREFIX)
+set eco_route_passes 7
+
+# NAMES
+# The database escapes the brackets of a register's name.
+proc database_name {name} {
+  global prefix
+  return $prefix[string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+proc find_cell {name} {
+  global block
+  set inst [$block findInst [database_name $name]]
+  if {$inst eq "NULL"} {
+    error "ECO: no cell $name in the start database"
+  }
+  return $inst
+}
+
+# A net of the old netlist, found by its driver's output or, for an input of the module, by one of
+# its loads. Every net is found before the first edit, while each old driver is still in place.
+proc find_old_net {name} {
+  global eco_drivers
+  if {![dict exists $eco_drivers $name]} {
+    error "ECO: the plan names no driver of $name"
+  }
+  lassign [dict get $eco_drivers $name] kind cell pin
+  set iterm [[find_cell $cell] findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "ECO: $cell/$pin is not connected"
+  }
+  return $net
+}
+
+set old_nets [dict create]
+dict for {name reference} $eco_drivers {
+  dict set old_nets $name [find_old_net $name]
+}
+
+proc old_net {name} {
+  global old_nets
+  return [dict get $old_nets $name]
+}
+
+# A constant input gets a tie cell of its own, placed beside its load with the other new cells.
+set new_nets [dict create]
+set ties [list]
+proc plan_net {name} {
+  global new_nets block prefix ties
+  if {$name in {1'h0 1'h1}} {
+    set master [expr {$name eq "1'h1" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+    set pin [expr {$name eq "1'h1" ? "H" : "L"}]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}eco1_tie_[llength $ties]]
+    set net [odb::dbNet_create $block ${prefix}eco1_tie_net_[llength $ties]]
+    [$tie findITerm $pin] connect $net
+    lappend ties $tie
+    return $net
+  }
+  if {[string match "eco1_net_*" $name]} {
+    if {![dict exists $new_nets $name]} {
+      dict set new_nets $name [odb::dbNet_create $block $prefix$name]
+    }
+    return [dict get $new_nets $name]
+  }
+  return [old_net $name]
+}
+
+# TIMING BEFORE
+read_spef -corner SS $::env(START_SPEF)
+read_spef -corner FF $::env(START_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+report_state "BEFORE ECO"
+
+# EDITS
+set fill_masters [fill_masters]
+set before [cell_state]
+set pins_before [net_pins]
+global_route -start_incremental
+
+set added [list]
+foreach cell $eco_added {
+  lassign $cell name master flop pins
+  set library_cell [[ord::get_db] findMaster $master]
+  if {$library_cell eq "NULL"} {
+    error "ECO: no master $master"
+  }
+  set inst [odb::dbInst_create $block $library_cell [database_name $name]]
+  lappend added $inst
+  foreach {pin net} $pins {
+    if {$pin eq "CLK"} continue
+    [$inst findITerm $pin] connect [plan_net $net]
+  }
+}
+
+foreach item $eco_rewired {
+  lassign $item name pin net
+  set iterm [[find_cell $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [plan_net $net]
+}
+
+# The removed gates' output nets go with them, once nothing else is on them.
+set removed 0
+foreach name $eco_removed {
+  set inst [find_cell $name]
+  set outputs [list]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+  foreach net $outputs {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+set added [concat $added $ties]
+puts "ECO: [llength $added] cells added ([llength $ties] of them ties), $removed removed,\
+  [llength $eco_rewired] pins rewired"
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells on its nets, repeated so that a chain of new cells
+# settles, and the detailed placer then puts it into the nearest free sites. Every other cell is
+# locked meanwhile, so that no start cell moves.
+proc neighbours_centre {inst placed} {
+  set xs [list]
+  set ys [list]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![dict exists $placed [$cell getName]]} continue
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {$inst ni $added} {
+    dict set placed [$inst getName] 1
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $added {
+    set centre [neighbours_centre $inst $placed]
+    if {$centre ne {}} {
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $added {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    error "ECO: [$inst getName] has no placed neighbour"
+  }
+}
+
+# Only the fill around the new cells' starting places goes, 8 um to each side and three rows up and
+# down, so that the rest of the fill keeps its names and places.
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set row_origin [lindex [$first_row getOrigin] 1]
+set half_width [expr {8 * [$block getDbUnitsPerMicron]}]
+set fill_by_row [dict create]
+foreach fill [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$fill getMaster] getName]]} {
+    dict lappend fill_by_row [[$fill getBBox] yMin] $fill
+  }
+}
+set fill_removed 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  set row_y [expr {$row_origin + ($y - $row_origin) / $row_height * $row_height}]
+  for {set row [expr {$row_y - 3 * $row_height}]} {$row <= $row_y + 3 * $row_height} {incr row $row_height} {
+    if {![dict exists $fill_by_row $row]} continue
+    set kept [list]
+    foreach fill [dict get $fill_by_row $row] {
+      set box [$fill getBBox]
+      if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width} {
+        odb::dbInst_destroy $fill
+        incr fill_removed
+      } else {
+        lappend kept $fill
+      }
+    }
+    dict set fill_by_row $row $kept
+  }
+}
+puts "ECO: $fill_removed fill cells taken out around the new cells"
+
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {$inst in $added} continue
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {$inst in $added} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "ECO: $moved start cells moved"
+}
+
+# CLOCK
+# A new flop takes the leaf net of the nearest flop of the same module.
+foreach cell $eco_added {
+  lassign $cell name master flop pins
+  if {!$flop} continue
+  set inst [find_cell $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![string match "$prefix*" [$other getName]]} continue
+    set clock [$other findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$clock getNet]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no clock net for $name"
+  }
+  [$inst findITerm CLK] connect $best
+  puts "ECO: $name clocked by [$best getName]"
+}
+check_placement -verbose
+
+# ROUTING
+# Only the nets whose pins changed or whose cells are new lose their wires.
+set after [cell_state]
+set touched [touched_nets $before $after $pins_before [net_pins]]
+set cleared [destroy_wires [dict values $touched]]
+global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco1.rpt
+puts "ECO: [dict size $touched] nets touched, $cleared wires cleared"
+set file [open build/$level/reports/eco1_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+
+# The rules come off the nets for the route and go back on after it, as in the tile's own ECO.
+set rules [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set rules [$net getName] [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+set failed [catch {route_in_detail eco1_route 3 -droute_end_iter $eco_route_passes} message]
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+if {$failed} {
+  error "ECO: the incremental route failed: $message"
+}
+set markers [route_markers eco1_route]
+if {$markers > 0} {
+  error "ECO: the incremental route left $markers markers after [expr {$eco_route_passes + 1}] passes"
+}
+
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+write_db build/$level/11_eco.odb
+
+# TIMING AFTER
+read_extraction 11_eco eco1_after
+report_state "AFTER ECO"
+write_endpoint_slack build/$level/reports/endpoints_eco1
+
+# The patch must leave timing and slew met, since release 1.1 met them; what it touched is named in
+# the endpoint reports.
+set worst_setup [worst_slack -max]
+set worst_hold [worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses" \
+  $worst_setup $worst_hold $slew_misses $cap_misses]
+if {$worst_setup < 0 || $worst_hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
+  error "ECO: the patched tile misses timing"
+}
+puts "ECO: nothing to repair"

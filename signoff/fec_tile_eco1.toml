@@ -1,0 +1,14 @@
+include = ["signoff/fec_tile.limits.toml", "signoff/fec_tile.common.toml"]
+design = "designs/fec_tile_eco1.json"
+patience = 3
+
+[files]
+synth = "build/fec_tile_eco1/1_synth.v"
+odb = "build/fec_tile_eco1/12_route_check.odb"
+gds = "build/fec_tile_eco1/final.gds"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the writable registers are ENABLE, with 16 bits, and CONTROL, with 1, and the bits above read 0 (interface specification, register map)"
