@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 LEVELS := fec_phy fec_tile
 
-.PHONY: all model model-check test-units bench coverage mutants mutant-checks xcheck ci ci-early clean
+.PHONY: all model model-check test-units bench coverage mutants mutant-checks eco1-checks xcheck ci ci-early clean
 
 all: bench
 
@@ -47,6 +47,10 @@ mutants:
 mutant-checks:
 	scripts/mutant_checks.sh
 
+# Clearing reads of a saturated counter in the patched register block, proved from any register state
+eco1-checks: eco1-sources
+	scripts/eco1_checks.sh
+
 # OWN CHECKS
 xcheck:
 	scripts/xcheck.sh
@@ -56,7 +60,7 @@ include flow/eco1.mk
 include scripts/own.mk
 
 # CONTINUOUS INTEGRATION
-ci: model-check test-units xcheck bench eco1-bench coverage mutants mutant-checks ci-flow ci-early
+ci: model-check test-units xcheck bench eco1-bench eco1-checks coverage mutants mutant-checks ci-flow ci-early
 
 # Early sign-off on the placed partition and on the top's synthesized netlist. CI does not route the
 # partition, so the top is synthesized here with fec_phy as a black box instead of its abstract.

@@ -115,3 +115,94 @@ kept in the run table.
      - Minimum spacing of 4 cycles specified at rxb\_ and link_rx. rx_syndrome and the delay buffer take a
        block in any cycle.
      - Bench assertion on link_rx spacing, active in every run.
+
+Release 1.2: clear on read
+--------------------------
+
+The CONTROL register and its clearing read (interface specification, section Clear on read) were reviewed
+in the same way before the RTL was changed, by a reviewer who had only the requirements and the interface
+specification. Rows E1 to E10 are the result. Each fix is in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - E1
+     - A clearing read is made in the core domain and mgmt_rst_n is asserted before the requester takes
+       reg_rdata. The counter is cleared and its value is lost, and a request still raised after the reset
+       is taken again as a new clearing read.
+     - serious
+     - Specified as an outcome: the read is not acknowledged, and the counter is cleared or left as it is
+       (the order is free). A design that subtracts the returned value later would need its own review,
+       and the loss is accepted for a reset of the management side.
+     - Bench run registers: mgmt_rst_n 0 to 7 mgmt cycles into a clearing read of a counter holding 2,
+       and a request held over the reset. An acknowledged read returns 2 and clears, any other leaves 0 or
+       2, and counting goes on.
+   * - E2
+     - Nothing said that a request makes one access. A design that samples the register in several core
+       cycles would clear the counter in each of them.
+     - minor
+     - Every request makes exactly one access in core_clk, in one core cycle between reg_req rising and
+       reg_ack rising.
+     - Bench run registers, collision sweeps: for each counter kind, the reads that returned the event and
+       those that did not lie exactly one step apart.
+   * - E3
+     - The collision rows covered a plain read and a write clear, not a clearing read, and the counter
+       section still said that a read has no side effect.
+     - clarification
+     - A row for an increment in the cycle of a clearing read: the read returns the value before the
+       increment, and the counter becomes the increment, also when saturated.
+     - Bench run registers, collision sweeps on phys 0 to 4 (corrected codewords, corrected symbols with
+       +2, uncorrectable, late drop, lock loss). Every read returns 0 or the increment, and the returned
+       value and the rest equal the increment. The saturated case is proved instead, from any register
+       state and for two counters (make eco1-checks).
+   * - E4
+     - The access cycle is only known to lie between reg_req rising and reg_ack rising, so a test cannot say
+       in which period an event near the read falls.
+     - clarification
+     - With CLEAR_ON_READ 1 every event is counted exactly once, so the returned values and a final read add
+       up to the number of events.
+     - Bench runs traffic and traffic +seed=7: clearing reads of all 40 counters in mid-traffic, then plain
+       reads. The returned values and the final reads equal the link_rx totals.
+   * - E5
+     - core_rst_n alone turns CLEAR_ON_READ off, and firmware that sums the returned values then counts every
+       event again on each read. mgmt_rst_n alone leaves the bit set.
+     - minor
+     - CONTROL is reset by core_rst_n only and kept over mgmt_rst_n. Firmware reads CONTROL back and writes
+       it again when it reads 0.
+     - Bench run registers: CONTROL kept over mgmt_rst_n and 0 after core_rst_n, and core_rst_n 1, 4, 7
+       and 10 cycles into a held clearing read.
+   * - E6
+     - 0x003 was an unused word in release 1.1. Firmware for release 1.2 on a 1.1 tile writes CONTROL, which
+       is ignored there, and over-counts.
+     - minor
+     - Firmware finds the feature by writing 1 to CONTROL and reading it back, since a release 1.1 tile
+       reads 0 there.
+     - Bench run registers: CONTROL reads 0 after reset and 1 after a write of 0xFFFFFFFF.
+   * - E7
+     - A read of CONTROL itself could be taken to clear CONTROL.
+     - clarification
+     - Only the 40 counter addresses are cleared by a read. A read of any other address has no side effect.
+     - Bench run registers: with the bit at 1, reads of ID, ENABLE, LOCK, CONTROL, unused words and
+       aliases (0x004, 0x015, 0x04D, 0x050, 0x210 and others) leave every counter at the link_rx totals.
+   * - E8
+     - Writes to CONTROL bits [31:1] were not said to be ignored.
+     - clarification
+     - Bits [31:1] read 0 and ignore writes, and firmware writes them as 0.
+     - Bench run registers: a write of 0xFFFFFFFF reads back 0x00000001, and a write of 2 turns the bit off.
+   * - E9
+     - Counters read in separate requests are cleared at different times, so a period can show 0 corrected
+       codewords and 2 corrected symbols.
+     - clarification
+     - Each counter is cleared by its own read, and only sums over many periods can be compared.
+     - Bench runs traffic and traffic +seed=7 compare only the sums over all reads.
+   * - E10
+     - With the bit at 1 a diagnostic read by another program takes counts away from the firmware's totals.
+     - clarification
+     - One program must own the counter reads while CLEAR_ON_READ is 1.
+     - none: a rule for the firmware, not the tile
