@@ -52,7 +52,7 @@ $(ECO1)/plan.tcl: FORCE build/fec_tile/1_synth.v $(ECO1)/1_synth.v $(ECO1)/start
 	@flow/stage.sh $(ECO1)/stamps/plan $(ECO1)/logs/plan.log "$@ $(ECO1)/plan.json" "$(filter-out FORCE,$^)" "" -- \
 	  python3 scripts/eco_derive.py --old build/fec_tile/1_synth.v --new $(ECO1)/1_synth.v --module reg_block \
 	  --present $(ECO1)/start_cells.txt --prefix u_reg_block/ --liberty $(eco1_liberty) \
-	  --bias command_addr=0x000-0x004,0x010-0x04f --width 16384 --plan $(ECO1)/plan.json --tcl $@
+	  --bias command_addr=0x000-0x004,0x010-0x04f --width 16384 --proof $(ECO1)/proof --plan $(ECO1)/plan.json --tcl $@
 
 eco1-plan: $(ECO1)/plan.tcl
 
@@ -76,10 +76,10 @@ define eco1_stage
 	    $(OPENROAD) -threads $(THREADS_fec_tile) -no_init -exit $(1)'
 endef
 
-$(ECO1)/11_eco.odb: FORCE eco1-root build/fec_tile/12_route_check.odb build/fec_tile/final.spef $(ECO1)/plan.tcl \
+$(ECO1)/11_eco.odb: FORCE eco1-root build/fec_tile/12_route_check.odb $(ECO1)/plan.tcl \
                     flow/eco1.tcl flow/eco_procs.tcl flow/extract.tcl flow/fec_tile/routing.tcl $(common_fec_tile)
 	$(call eco1_stage,flow/eco1.tcl,11_eco,,START_DB=$(CURDIR)/build/fec_tile/12_route_check.odb \
-	  START_SPEF=$(CURDIR)/build/fec_tile/final.spef PLAN=$(CURDIR)/$(ECO1)/plan.tcl PREFIX=u_reg_block/)
+	  PLAN=$(CURDIR)/$(ECO1)/plan.tcl PREFIX=u_reg_block/)
 
 $(ECO1)/12_route_check.odb: FORCE eco1-root $(ECO1)/11_eco.odb flow/route_check.tcl $(common_fec_tile)
 	$(call eco1_stage,flow/route_check.tcl,12_route_check)

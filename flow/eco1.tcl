@@ -78,12 +78,8 @@ proc plan_net {name} {
   return [old_net $name]
 }
 
-# TIMING BEFORE
-read_spef -corner SS $::env(START_SPEF)
-read_spef -corner FF $::env(START_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
-report_state "BEFORE ECO"
 
 # EDITS
 set fill_masters [fill_masters]
