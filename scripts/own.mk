@@ -52,13 +52,15 @@ endef
 .PHONY: own-checks own-fec_phy own-fec_tile own-fec_tile_eco1 own-fec_tile-preview \
         $(foreach level,$(own_levels),$(addprefix own-$(level)-,$(own_checks_$(level))))
 
-# Every check of every routed level runs, whatever the others give. The summary has a line for each
-# check of each level and fails if any line does.
+# Every check of every routed level runs, whatever the others give. The levels run side by side, each
+# level's checks in order, since a tile's flat timing writes the clock sinks that its next two checks
+# read; each check's output is in its own log. The summary has a line for each check of each level and
+# fails if any line does.
 own-checks:
 	rm -f build/own/summary.txt $(foreach level,$(own_levels),build/own/$(level)/*.result)
-	for target in $(foreach level,$(own_routed),$(addprefix own-$(level)-,$(own_checks_$(level)))); do \
-	  $(MAKE) --no-print-directory -f $(own_makefile) $$target || true; \
-	done
+	$(foreach level,$(own_routed),( for target in $(addprefix own-$(level)-,$(own_checks_$(level))); do \
+	  $(MAKE) --no-print-directory -f $(own_makefile) $$target > /dev/null 2>&1 || true; \
+	done ) & ) wait
 	$(own_python) scripts/own/summary.py --out build/own/summary.txt \
 	  $(foreach level,$(own_levels),$(level)=$(subst $(own_space),$(own_comma),$(strip $(own_checks_$(level)))))
 

@@ -12,3 +12,11 @@ gds = "build/fec_tile_eco1/final.gds"
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the writable registers are ENABLE, with 16 bits, and CONTROL, with 1, and the bits above read 0 (interface specification, register map)"
+
+# FROZEN
+# The start is the routed tile of release 1.1 from the same build.
+[frozen]
+start = "build/fec_tile/12_route_check.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_reg_block/_*_", "u_reg_block/clear_on_read*", "FILLER_*"]
+reason = "the ECO removes the register block's synthesized gates that its patch leaves without loads, adds the CONTROL flop as a new sink of one core_clk leaf net, and places fill again around its new cells; every other start cell keeps its place, which the ECO stage itself checks"
