@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 file mkdir build/$level/reports
 source flow/$level/routing.tcl
 source flow/eco_procs.tcl
+set setup_margin 20
 source $::env(PLAN)
 set prefix $::env(PREFIX)
 set eco_route_passes 7
@@ -260,6 +261,86 @@ foreach cell $eco_added {
   }
   [$inst findITerm CLK] connect $best
   puts "ECO: $name clocked by [$best getName]"
+}
+
+# REPAIR
+# The new cells come at the synthesized netlist's sizes, and the old nets that they load had been
+# buffered for their old loads only: in the first build a flop's output went to 720 ps of slew and
+# setup to -280.8 ps. Electrical and setup repair therefore work on the placement estimate of the
+# touched nets alone. Every other net and every start cell are held with dont_touch, so the repair
+# buffers and sizes only what the ECO added.
+set touched [touched_nets $before [cell_state] $pins_before [net_pins]]
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+set is_added [dict create]
+foreach inst $added {
+  dict set is_added [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_added [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set repaired [list]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  } elseif {![dict exists $is_added [$inst getName]]} {
+    lappend repaired $inst
+    dict set is_added [$inst getName] 1
+  }
+}
+puts "ECO: repair added [llength $repaired] buffers"
+
+# The repair's buffers get free sites around them too, and every new cell is legalized again with the
+# start cells locked.
+foreach inst $repaired {
+  lassign [$inst getLocation] x y
+  set row_y [expr {$row_origin + ($y - $row_origin) / $row_height * $row_height}]
+  for {set row [expr {$row_y - 3 * $row_height}]} {$row <= $row_y + 3 * $row_height} {incr row $row_height} {
+    if {![dict exists $fill_by_row $row]} continue
+    set kept [list]
+    foreach fill [dict get $fill_by_row $row] {
+      set box [$fill getBBox]
+      if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width} {
+        odb::dbInst_destroy $fill
+        incr fill_removed
+      } else {
+        lappend kept $fill
+      }
+    }
+    dict set fill_by_row $row $kept
+  }
+}
+set added [concat $added $repaired]
+foreach inst [$block getInsts] {
+  if {[dict exists $is_added [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $status
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $is_added $name]} continue
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    error "ECO: start cell $name moved"
+  }
 }
 check_placement -verbose
 
