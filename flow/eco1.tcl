@@ -267,8 +267,9 @@ foreach cell $eco_added {
 # The new cells come at the synthesized netlist's sizes, and the old nets that they load had been
 # buffered for their old loads only: in the first build a flop's output went to 720 ps of slew and
 # setup to -280.8 ps. Electrical and setup repair therefore work on the placement estimate of the
-# touched nets alone. Every other net and every start cell are held with dont_touch, so the repair
-# buffers and sizes only what the ECO added.
+# touched nets alone, with every other net held by dont_touch. A start cell cannot be held the same
+# way, since buffering a net reconnects its loads, so a start cell that the repair resizes gets its
+# old master back: a larger cell would not fit its place.
 set touched [touched_nets $before [cell_state] $pins_before [net_pins]]
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]]} {
@@ -279,27 +280,29 @@ set is_added [dict create]
 foreach inst $added {
   dict set is_added [$inst getName] 1
 }
+set masters [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $is_added [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
+  dict set masters [$inst getName] [$inst getMaster]
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 set repaired [list]
+set restored 0
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  } elseif {![dict exists $is_added [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
     lappend repaired $inst
-    dict set is_added [$inst getName] 1
+    dict set is_added $name 1
+  } elseif {![dict exists $is_added $name] && [$inst getMaster] ne [dict get $masters $name]} {
+    $inst swapMaster [dict get $masters $name]
+    incr restored
   }
 }
-puts "ECO: repair added [llength $repaired] buffers"
+puts "ECO: repair added [llength $repaired] buffers; $restored start cells that it resized got their masters back"
 
 # The repair's buffers get free sites around them too, and every new cell is legalized again with the
 # start cells locked.
