@@ -12,7 +12,7 @@ source flow/eco_procs.tcl
 set setup_margin 20
 source $::env(PLAN)
 set prefix $::env(PREFIX)
-set eco_route_passes 7
+set eco_route_passes 10
 
 # NAMES
 # The database escapes the brackets of a register's name.
@@ -212,6 +212,11 @@ foreach inst $added {
 }
 puts "ECO: $fill_removed fill cells taken out around the new cells"
 
+# Each new cell keeps a site free on each side, because in run R6 a new cell beside a counter flop
+# left its SE pin without an access point (DRT-1231) and the router did not converge after that.
+foreach inst $added {
+  dpl::set_padding_inst $inst 1 1
+}
 set statuses [dict create]
 foreach inst [$block getInsts] {
   if {$inst in $added} continue
@@ -269,7 +274,8 @@ foreach cell $eco_added {
 # setup to -280.8 ps. Electrical and setup repair therefore work on the placement estimate of the
 # touched nets alone, with every other net held by dont_touch. A start cell cannot be held the same
 # way, since buffering a net reconnects its loads, so a start cell that the repair resizes gets its
-# old master back: a larger cell would not fit its place.
+# old master back, since a larger cell would not fit its place; a threshold-voltage swap of the same
+# width stays.
 set touched [touched_nets $before [cell_state] $pins_before [net_pins]]
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]]} {
@@ -298,8 +304,11 @@ foreach inst [$block getInsts] {
     lappend repaired $inst
     dict set is_added $name 1
   } elseif {![dict exists $is_added $name] && [$inst getMaster] ne [dict get $masters $name]} {
-    $inst swapMaster [dict get $masters $name]
-    incr restored
+    set old [dict get $masters $name]
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} {
+      $inst swapMaster $old
+      incr restored
+    }
   }
 }
 puts "ECO: repair added [llength $repaired] buffers; $restored start cells that it resized got their masters back"
@@ -325,6 +334,9 @@ foreach inst $repaired {
   }
 }
 set added [concat $added $repaired]
+foreach inst $repaired {
+  dpl::set_padding_inst $inst 1 1
+}
 foreach inst [$block getInsts] {
   if {[dict exists $is_added [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
