@@ -1113,6 +1113,11 @@ Layout
   placer puts the new cells into the free sites, and the stage fails if a start cell moved.
 - The CONTROL flop takes the clock leaf net of the nearest flop of the register block. It is not a scan
   flop and stands on no chain, since the chains and their lengths are those of release 1.1.
+- The new cells come at the synthesized sizes, and the old nets that they load were buffered for their
+  old loads. Electrical and setup repair therefore run on the placement estimate of the touched nets
+  alone, with every other net held by dont_touch. A start cell that the repair resizes to another width
+  gets its old master back, and threshold-voltage swaps stay. New cells and the repair's buffers keep a
+  site free on each side, so that the start cells' pins keep their access.
 - Only the nets whose pins changed lose their wires. The router puts them back into the old wiring with
   every net's non-default rule taken off for the route, as in the tile's own ECO, and the stage fails if
   markers remain.

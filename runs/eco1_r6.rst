@@ -1,0 +1,119 @@
+Run R6: functional ECO 1, clear on read (release 1.2)
+====================================================
+
+Run R6 rebuilt release 1.1 from an empty build folder and applied the first functional ECO to its routed
+tile: the CONTROL register at 0x003, whose bit 0 (CLEAR_ON_READ) makes a read of a counter clear it in
+the cycle in which its value is sampled (interface specification, section Clear on read). The method is
+in the plan, section Functional ECO 1.
+
+Change and review
+-----------------
+
+The change was reviewed before the RTL was patched, against the requirements and the interface
+specification only. The review found ten cases (doc/design_review.rst, rows E1 to E10). Two were faults
+of the change as asked: a clearing read cut short by mgmt_rst_n loses its count (E1), and a core reset
+alone turns the bit off, after which firmware that sums the returned values counts every event again
+(E5). Both are specified as outcomes, with what firmware must do. The rest were gaps in the wording.
+
+The RTL change is 18 lines of rtl/reg_block.sv (eco/eco1_rtl.patch): the CONTROL flop, its write and
+read, and a clear strobe that is the write strobe or a read while the bit is set. The bench change
+(eco/eco1_tb.patch) was written from the specification by another hand than the RTL's.
+
+Tests
+-----
+
+The bench may hold twelve runs, and the released bench has twelve, so the new tests are in the runs
+registers, traffic and traffic +seed=7.
+
+========================================== ===============================================================
+test                                       what it shows
+========================================== ===============================================================
+CONTROL                                    reads 0 after reset, 1 after a write of 0xFFFFFFFF, 0 after a
+                                           write of 2; a read of it has no side effect
+reads of other addresses                   with the bit at 1, reads of ID, ENABLE, LOCK, CONTROL, unused
+                                           words and aliases leave all 40 counters at the link_rx totals
+collision sweeps, phys 0 to 4              a clearing read in the cycle of a corrected codeword, of
+                                           corrected symbols (+2), of an uncorrectable codeword, of a
+                                           late drop and of a lock loss: every read returns 0 or the
+                                           increment, and the returned value and the rest equal it
+mid-traffic, all eight phys                clearing reads of every counter, then plain reads; the sums
+                                           equal the link_rx totals
+mgmt_rst_n and core_rst_n during a read    outcomes of rows E1 and E5
+saturated counter (make eco1-checks)       proved from any register state for two counters, since no
+                                           bench run reaches 2^32 events
+========================================== ===============================================================
+
+The collision sweeps step the offset between an event codeword's block B on link_rx and the mgmt_clk edge
+that takes the read, and pass only when the reads that returned the event and those that did not lie
+exactly one step apart, so that a read fell in the event's counting cycle. Six broken copies of the
+register block were each caught: a clear one cycle late, a clearing read that drops or double-counts its
+own cycle's event (all three by the sweeps only, not by the traffic runs), reads that clear with the bit
+at 0, a read of 0x015 that clears, and a clear that decodes only nine address bits.
+
+The bench change also mends one released check. A block A that leaves in the first cycles of a core reset
+made the bench report its missing block B as an error. The released runs never placed a reset there; the
+new timing of the registers run did. The patched bench waits for the reset to end, and the released bench
+stays as it was.
+
+Not covered by the bench: a clearing read that meets a +2 increment of the uncorrectable or drop counter
+(an engine verdict with a header fault, an overflow with a late drop), overflow drops and engine-verdict
+lock losses in the sweeps, a mgmt_rst_n during a write of CONTROL, and a core reset sweep beyond four
+offsets. The sweeps rest on fixed internal delays with one phy at work, which the specification does not
+promise; if those change, the sweeps fail rather than pass.
+
+Derivation
+----------
+
+``scripts/eco_derive.py`` compared the register block of release 1.1's netlist with that of the patched
+RTL, synthesized with the tile's own settings. The old block had 8,733 cells, of which the flow had
+taken out 677 buffers, so 8,056 remained in the routed tile; the new block has 8,942. Of the 1,540
+registers, 1,278 had a next state that differed on the patterns, nearly all of them counter bits, with
+response_data[0] among them, and CONTROL was new.
+
+::
+
+    round 1: 1279 targets differ
+      new register clear_on_read
+    round 2: 1278 targets differ
+    round 3: 81 targets differ
+    round 4: 73 targets differ
+    round 5: 0 targets differ
+    proof 1: FAILED reg:counter[1][545] reg:counter[1][417] ... (12 targets)
+    round 1: 12 targets differ
+    round 2: 6 targets differ
+    round 3: 0 targets differ
+    proof 2: every register and output equal
+    {"cells_added": 314, "cells_removed": 160, "pins_rewired": 29, "verified": true}
+
+Forty replacements, one per counter, each mended 30 to 32 bits with two or three new cells. The rest
+were bit 0 or 1 of a counter, where the old netlist folds the clear into the sum differently, at one to
+four cells each. The first proof found twelve targets that the simulated patterns had passed wrongly,
+each a low counter bit; their counterexamples, with 63 neighbours each, joined the patterns, and the
+second proof held. The plan adds 314 cells (one of them the CONTROL flop), removes 160 gates of the old
+clear logic and rewires 29 pins; where the new logic ends in a new cell, that cell drives the old net, so
+only one pin changes at each of those nets.
+
+An earlier version of the script reused old nets and constants on their simulated values alone and took
+the first proof failure as its last word. It reached 409 cells with three targets rebuilt from scratch;
+the neighbours of each counterexample took that to 314. The derivation is deterministic: the plans of
+the development build and of run R6 are the same file.
+
+Layout
+------
+
+The first layouts of run R6 failed in the ECO stage, each for a cause that the next one answers:
+
+============ ===================================================== ==========================================
+attempt      result                                                cause and fix
+============ ===================================================== ==========================================
+1            route clean after 6 passes, setup -280.8 ps, 253      new loads on old nets that were buffered
+             slew and 4 capacitance misses                         for their old loads only (a flop's QN at
+                                                                   720.9 ps, 55.3 fF); repair of the
+                                                                   touched nets added
+2            RSZ-3006 in repair_design                             dont_touch start cells cannot take a
+                                                                   buffer before their pins; a resized start
+                                                                   cell gets its master back instead
+3            repair: 20 buffers, setup -27.7 to +25.7 ps on the    a new cell beside a flop; new cells keep
+             estimate; DRT-1231 at a counter flop's SE pin, and    a site free on each side
+             the retry stuck at 338 markers
+============ ===================================================== ==========================================
