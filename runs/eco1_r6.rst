@@ -116,4 +116,75 @@ attempt      result                                                cause and fix
 3            repair: 20 buffers, setup -27.7 to +25.7 ps on the    a new cell beside a flop; new cells keep
              estimate; DRT-1231 at a counter flop's SE pin, and    a site free on each side
              the retry stuck at 338 markers
+4            route clean after 7 passes, setup -17.1 ps, 13 pins   no move that keeps the wires was left on
+             up to 2.5 ps over 320 ps                              the extracted layout; a final repair of
+                                                                   threshold-voltage swaps added
+5            setup +6.2 ps, hold +7.3 ps, no slew or capacitance   none needed
+             miss (the stage's own extraction and timer)
 ============ ===================================================== ==========================================
+
+Attempts 4 and 5 are one run of the stage, since the final repair follows the route in the same script
+(commit ee09616). The stage's figures::
+
+    ECO: 314 cells added (0 of them ties), 160 removed, 29 pins rewired
+    ECO: 6647 fill cells taken out around the new cells
+    ECO: clear_on_read$_SDFFE_PN0P_ clocked by clknet_leaf_545_core_clk
+    ECO: repair added 21 buffers; 0 start cells that it resized got their masters back
+    ECO: 793 nets touched, 569 wires cleared
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO: worst setup -17.1 ps, worst hold 7.3 ps, 13 slew and 0 capacitance misses   (after the route)
+    ECO: final repair swapped the threshold voltage of 20 cells
+    ECO: worst setup 6.2 ps, worst hold 7.3 ps, 0 slew and 0 capacitance misses
+
+Before the ECO, release 1.1's tile read +17.5 ps of setup and +8.8 ps of hold in sign-off (run R5), and
+the flow's own timer read +19.5 ps and +8.8 ps on the same layout. The ECO's paths are the register
+block's: the worst after the route ran from block_lock[0] through the new read multiplexer of
+response_data[0]. The partition was not touched: build/fec_phy/final.gds has the same content before and
+after the ECO, and the ECO'd tile's GDS takes it in as it is.
+
+Sign-off
+--------
+
+The ECO'd tile's layout (build/fec_tile_eco1/12_route_check.odb) went through part of its sign-off, with
+``signoff run signoff/fec_tile_eco1.toml --only design,frozen,equiv,placement,size,structure,slack,
+electrical,corners,parasitics,goals``. The whole run, its ``--record`` and ``--release`` runs, the own
+scripts on the ECO'd tile, its GDS checks and its views did not run in this session.
+
+=========== ====== ==============================================================================
+check       result figure or failure
+=========== ====== ==============================================================================
+equiv       PASS   6 of 6: the routed ECO'd tile equals the synthesized patched RTL (8,987 registers'
+                   next states, clocks and resets, 5,152 macro inputs), compared with scan_en = 0
+slack       PASS   setup +13.2 ps at SS, hold +7.5 ps at FF (func); release 1.1 read +17.5 and +8.8
+electrical  PASS   13 of 13
+placement   PASS   4 of 4
+size        PASS   2 of 2
+design      PASS   14 of 14
+corners     PASS   11 of 11
+structure   FAIL   one undriven pin, u_reg_block.place6508.A
+frozen      FAIL   the exception FILLER_* matches no change
+parasitics  FAIL   101 of 67,661 loaded nets without parasitics, such as u_reg_block/net6788
+goals       FAIL   the bench figure that a limit's goal needs was not run
+=========== ====== ==============================================================================
+
+Frozen figures: cells_added 335 (the plan's 314 and the repair's 21 buffers), cells_removed 160,
+cells_resized 30, cells_moved 0, nets_rerouted 1,001. Ports, pins, pin order, outline, clock tree and
+placement passed their frozen items apart from the unused exception.
+
+Causes, read from the database and the reports:
+
+- structure: place6508 is a buffer that the flow added to release 1.1 after synthesis, on the output of
+  a gate that the plan removes. The plan removes gates of the synthesized netlist only, so the buffer
+  stayed with its input undriven and its output without loads. The ECO stage must also remove the
+  flow's buffers that a removed gate leaves without a driver (a change written after the run and not
+  yet run, so not in the repository).
+- frozen: fill keeps its names and places where it goes back, so the exception is not needed and is
+  taken out of signoff/fec_tile_eco1.toml.
+- parasitics: the 101 nets (u_reg_block/net6788, net7219, net8874 and others) have no wires in the
+  ECO'd database, and none of them is among the 793 nets that the stage touched. They are nets of the 20
+  cells whose threshold voltage the final repair swapped after the route: repair_timing's swaps take the
+  wires off the swapped cells' nets. The final repair must either swap masters without that, or route
+  those nets again in an incremental route of its own.
+- goals: not a fault of the layout; the goals check needs the bench's figure, which this partial run
+  left out. The ECO's own goals on cells_added and nets_rerouted are still to be added from these
+  figures.

@@ -314,3 +314,16 @@ figure. Each run has its own record in this folder.
      - ECO incremental route 3,152 to 0 in six passes; sign-off drc passed
      - 8,845.8 (sign-off)
      - closure_r9.rst
+   * - R6
+     - ee09616
+     - fec_tile_eco1
+     - ``make -j2`` of both levels from an empty build folder (the same layout as R5), then the ECO: patch
+       derived and proved (314 cells added, 160 removed, 29 pins rewired), placed, repaired (21 buffers),
+       routed only on its 793 touched nets, final threshold-voltage repair (20 cells)
+     - +6.2 after the ECO (flow's timer; -17.1 before its final repair)
+     - 0
+     - +7.3 after the ECO
+     - 0
+     - ECO incremental route 3,252 to 0 in seven passes
+     - see eco1_r6.rst
+     - eco1_r6.rst

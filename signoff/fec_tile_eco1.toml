@@ -18,5 +18,5 @@ reason = "the writable registers are ENABLE, with 16 bits, and CONTROL, with 1, 
 [frozen]
 start = "build/fec_tile/12_route_check.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_reg_block/_*_", "u_reg_block/clear_on_read*", "FILLER_*"]
-reason = "the ECO removes the register block's synthesized gates that its patch leaves without loads, adds the CONTROL flop as a new sink of one core_clk leaf net, and places fill again around its new cells; every other start cell keeps its place, which the ECO stage itself checks"
+except = ["u_reg_block/_*_", "u_reg_block/clear_on_read*"]
+reason = "the ECO removes the register block's synthesized gates that its patch leaves without loads, and adds the CONTROL flop as a new sink of one core_clk leaf net; every other start cell keeps its place, which the ECO stage itself checks"

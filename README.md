@@ -12,6 +12,16 @@ findings with the tests that cover them are in doc/design_review.rst. Runs are r
 
 ## Status
 
+**Release 1.2 (functional ECO 1, the CONTROL register with its clearing read) is not yet built to
+sign-off.** The change is specified (doc/interface.rst, section Clear on read), reviewed
+(doc/design_review.rst, rows E1 to E10), held as patches in eco/, tested by the patched bench in CI,
+and proved on the register block. Its ECO stage derives a patch that ABC proves equivalent to the
+patched RTL's register block, places and routes it on release 1.1's routed tile and repairs what it
+touched. In run R6 part of the ECO's sign-off ran on that layout: equiv, slack (+13.2 ps setup, +7.5 ps
+hold), electrical, placement and corners pass; structure (one undriven buffer input), parasitics (101
+nets without wires after the final repair) and frozen (one unused exception, since removed) fail, each
+with its cause in runs/eco1_r6.rst.
+
 **Release 1.1 (below) is signed off at both levels**: in run R5 `signoff run` gave SIGNOFF PASS on
 fec_phy and on fec_tile, also under `--release`, and every own script passes (13 of 13 on the flow's
 netlists; on sign-off's netlists 11 had passed and two were still running when this was written). RTL
@@ -89,9 +99,10 @@ The test command, which CI runs:
 
 It checks the reference model and its generated vectors, runs the unit benches, the four-state check,
 `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` at both levels, the
-mutant checks, the partition's flow through global placement with its constraint and floorplan checks,
-and `signoff run --early` at both levels. It took 18.3 minutes from a clean clone with an empty HOME at
-commit 030992e.
+patched bench of the ECO on its patched copy (`make eco1-bench`) and the ECO's proofs on the patched
+register block (`make eco1-checks`), the mutant checks, the partition's flow through global placement
+with its constraint and floorplan checks, and `signoff run --early` at both levels. It took 23 minutes
+from a clean clone with an empty HOME at commit 87f4e85.
 
 Other targets:
 
@@ -101,8 +112,10 @@ Other targets:
 | `make place-fec_phy`, `make place-fec_tile` | synthesis and our own stages through detailed placement |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make route-fec_phy`, `make gds-fec_tile`, ... | a level through a stage; stages rerun only when the content of an input changes |
-| `make signoff` | every level to GDS, then `signoff run` on fec_phy and fec_tile, `make own-checks` and `make views` |
-| `make views` | the hand-off views of both levels in build/views (below) |
+| `make signoff` | every level to GDS and the ECO, then `signoff run` on fec_phy, then on fec_tile and fec_tile_eco1 side by side, `make own-checks` and `make views` |
+| `make eco1` | the ECO on the routed tile: the patched copy's synthesis, the derived plan, its layout and GDS in build/fec_tile_eco1 |
+| `make eco1-bench`, `make eco1-checks` | the patched bench on the patched copy, and the proofs of a clearing read of a saturated counter |
+| `make views` | the hand-off views of both levels and of the ECO'd tile in build/views (below) |
 | `make own-checks` | our own sign-off scripts on every routed level; summary in build/own/summary.txt |
 | `make coverage` | `signoff run --only coverage` at both levels |
 | `make mutant-checks` | proofs of the mutants check's survivors against the design, and the partition bench on the tile's survivor (about 80 s) |
@@ -129,11 +142,30 @@ bytes again, and the tile's added the hold repair into the partitions' scan inpu
 are therefore those of 5109263, and later commits change only records.
 
 Release 1.0 (commit 814f1d8, run R4) was not signed off: one slew pin at the tile. Chip integration
-takes release 1.1 with the notes in doc/integration.rst.
+takes release 1.1 with the notes in doc/integration.rst. Release 1.2 is not yet released (Open items).
 
 ## Open items
 
-No sign-off item is open, and signoff/pending is gone. These remain:
+Release 1.1: no sign-off item is open, and signoff/pending is gone.
+
+Release 1.2 (functional ECO 1) is open:
+
+- No `make signoff` has yet run from a clean checkout through the ECO's sign-off. Run R6 rebuilt release
+  1.1 from an empty build folder (the same layout as R5: the same slack, markers and repairs at every
+  stage) and then ran the ECO stage, which needed four fixes (runs/eco1_r6.rst). Part of the ECO's
+  sign-off ran and fails on structure and parasitics: the stage leaves one of the flow's buffers with an
+  undriven input, and its final threshold-voltage repair takes the wires off 101 nets. The whole
+  `signoff run`, its `--record` and `--release` runs, the own scripts on the ECO'd tile and its views are
+  still to run, and the ECO's goals on cells_added and nets_rerouted are still to be set.
+- The CONTROL flop is not a scan flop and stands on no chain, so the chains keep release 1.1's lengths.
+  A stitched flop would change one chain's length and the tester's expected data.
+- The derived patch adds 314 cells for a change that a hand edit would make in a few dozen, because the
+  synthesized register block differs from the old one in many small ways. The proof holds it to the
+  patched RTL, and a metal-only version would need spares of those kinds.
+- The patched bench leaves a clearing read against a +2 increment of the uncorrectable or drop
+  counter, overflow drops and engine-verdict lock losses unswept (runs/eco1_r6.rst, Tests).
+
+Release 1.1 also leaves these:
 
 - Global routing's repair ended at +5.6 ps, short of its 20 ps setup margin, and the detailed route
   read -1.5 ps at one endpoint, which the ECO's sizing mended. The routed tile therefore does not yet
