@@ -1121,8 +1121,11 @@ Layout
 - Only the nets whose pins changed lose their wires. The router puts them back into the old wiring with
   every net's non-default rule taken off for the route, as in the tile's own ECO, and the stage fails if
   markers remain.
-- The fill goes back, the layout is extracted, and the stage fails unless setup, hold and slew are met.
-  The tile's own scripts then check the route, write the final views and stream the GDS, in a folder
+- The fill goes back and the layout is extracted. A final repair on the extracted wires makes only
+  threshold-voltage swaps, and the stage reports any setup, hold or slew miss that remains for sign-off
+  to judge. In run R6 these swaps took the wires off the swapped cells' nets, which must be routed again
+  (runs/eco1_r6.rst).
+- The tile's own scripts then check the route, write the final views and stream the GDS, in a folder
   whose build/fec_tile is the ECO's.
 
 Its sign-off configuration (signoff/fec_tile_eco1.toml) includes the tile's limits and a [frozen] table

@@ -400,9 +400,11 @@ read_extraction 11_eco eco1_after
 report_state "AFTER ECO"
 
 # FINAL REPAIR
-# On the extracted wires only threshold-voltage swaps are made, since they keep every cell's width and
-# every wire: setup repair whose other moves are undone, and the drivers of nets over their slew
-# limit moved to SLVT. In run R6 the route left -17.1 ps of setup and 13 pins up to 2.5 ps over 320 ps.
+# On the extracted wires only threshold-voltage swaps are made, since they keep every cell's width:
+# setup repair whose other moves are undone, and the drivers of nets over their slew limit moved to
+# SLVT. In run R6 the route left -17.1 ps of setup and 13 pins up to 2.5 ps over 320 ps. Note that
+# repair_timing's swaps took the wires off the swapped cells' nets there (101 nets, found by sign-off's
+# parasitics check), so those nets still need a route of their own after this repair.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]

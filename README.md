@@ -126,7 +126,8 @@ Other targets:
 from the checked routed databases: GDS, LEF, Liberty at SS, TT and FF (one corner a session, from the
 SDC without set_driving_cell), the netlist, SPEF for each corner (the kit has one set of extraction
 rules, so the three files hold one extraction), and the SDC of both modes as the timer resolved it.
-Nothing generated is committed. A view that cannot be written fails the target. In run R5 (release
+The ECO'd tile's views go to build/views/fec_tile_eco1/ with the cell name fec_tile; they were not yet
+written in run R6. Nothing generated is committed. A view that cannot be written fails the target. In run R5 (release
 1.1), `make views` built all 22 files. The notes for
 chip integration are in doc/integration.rst.
 
