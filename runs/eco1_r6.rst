@@ -17,7 +17,7 @@ alone turns the bit off, after which firmware that sums the returned values coun
 
 The RTL change is 18 lines of rtl/reg_block.sv (eco/eco1_rtl.patch): the CONTROL flop, its write and
 read, and a clear strobe that is the write strobe or a read while the bit is set. The bench change
-(eco/eco1_tb.patch) was written from the specification by another hand than the RTL's.
+(eco/eco1_tb.patch) was written from the specification, not from the RTL.
 
 Tests
 -----
@@ -188,3 +188,14 @@ Causes, read from the database and the reports:
 - goals: not a fault of the layout; the goals check needs the bench's figure, which this partial run
   left out. The ECO's own goals on cells_added and nets_rerouted are still to be added from these
   figures.
+
+Metal-only alternative
+----------------------
+
+Release 1.1 holds no spare cells, so this ECO is an all-layer change. A metal-only version of the same
+patch would have needed, within reach of the register block, spares of 29 kinds: 58 OA21x2, 36 OR3x1,
+31 AND3x1, 27 OA211x2, 23 AO21x1, 19 INVx1, 17 AND2x2, 16 each of AOI21x1, NOR2x1 and OR4x1, 15 NAND2x1,
+29 more of 17 smaller kinds, one flop for CONTROL, and buffers for the repair (21 here). A patch built
+for spares would be mapped onto fewer kinds, such as NAND, NOR, AOI and a flop. These would have to be
+placed among the register block's counters before release 1.1 was routed, with their inputs tied, and
+the repair of the overloaded old nets would then have to be done by sizing alone.
