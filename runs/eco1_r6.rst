@@ -195,7 +195,7 @@ Metal-only alternative
 Release 1.1 holds no spare cells, so this ECO is an all-layer change. A metal-only version of the same
 patch would have needed, within reach of the register block, spares of 29 kinds: 58 OA21x2, 36 OR3x1,
 31 AND3x1, 27 OA211x2, 23 AO21x1, 19 INVx1, 17 AND2x2, 16 each of AOI21x1, NOR2x1 and OR4x1, 15 NAND2x1,
-29 more of 17 smaller kinds, one flop for CONTROL, and buffers for the repair (21 here). A patch built
+39 more of 17 other kinds, one flop for CONTROL, and buffers for the repair (21 here). A patch built
 for spares would be mapped onto fewer kinds, such as NAND, NOR, AOI and a flop. These would have to be
 placed among the register block's counters before release 1.1 was routed, with their inputs tied, and
 the repair of the overloaded old nets would then have to be done by sizing alone.
