@@ -142,6 +142,11 @@ block's: the worst after the route ran from block_lock[0] through the new read m
 response_data[0]. The partition was not touched: build/fec_phy/final.gds has the same content before and
 after the ECO, and the ECO'd tile's GDS takes it in as it is.
 
+The ECO'd tile after its route check, drawn by flow/layout_image.tcl in the ECO's folder without the
+supply straps and scaled to 1000 pixels:
+
+.. image:: images/fec_tile_eco1_routed_r6.png
+
 Sign-off
 --------
 
