@@ -140,7 +140,8 @@ same commit; runs/closure_r9.rst). The build started at commit 5f7f91a and was r
 c57a420, after which the tile ran again from its synthesis. At 5109263, `make signoff` found every stage
 up to date except the two ECOs, whose scripts had changed since. The partition's ECO wrote the same
 bytes again, and the tile's added the hold repair into the partitions' scan inputs. Every stage's inputs
-are therefore those of 5109263, and later commits change only records.
+are therefore those of 5109263. Later commits add the ECO and leave every input of those stages as it
+was, and run R6 rebuilt the same layout from them.
 
 Release 1.0 (commit 814f1d8, run R4) was not signed off: one slew pin at the tile. Chip integration
 takes release 1.1 with the notes in doc/integration.rst. Release 1.2 is not yet released (Open items).
