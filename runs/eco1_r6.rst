@@ -202,7 +202,7 @@ removed gates, and the nets that the final repair's swaps leave without wires ar
 started at the end of the session and is not in the repository. It removed 161 cells (the 160 and
 place6508) and touched 743 nets; its route went from 3,378 markers to 0 in six passes, and its timer then
 read -27.5 ps of setup and +7.5 ps of hold. The final repair swapped 12 cells and left 72 nets without
-wires, whose route started at 589 markers when the session ended. The route of a patch thus varies by
+wires, whose route started at 589 markers when the run was stopped. The route of a patch thus varies by
 10 ps or more of setup between runs whose inputs differ by one removed buffer, which the repair must
 allow for.
 
