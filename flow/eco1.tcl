@@ -9,7 +9,6 @@ set block [ord::get_db_block]
 file mkdir build/$level/reports
 source flow/$level/routing.tcl
 source flow/eco_procs.tcl
-set setup_margin 20
 source $::env(PLAN)
 set prefix $::env(PREFIX)
 set eco_route_passes 10
@@ -192,24 +191,28 @@ foreach fill [$block getInsts] {
   }
 }
 set fill_removed 0
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  set row_y [expr {$row_origin + ($y - $row_origin) / $row_height * $row_height}]
-  for {set row [expr {$row_y - 3 * $row_height}]} {$row <= $row_y + 3 * $row_height} {incr row $row_height} {
-    if {![dict exists $fill_by_row $row]} continue
-    set kept [list]
-    foreach fill [dict get $fill_by_row $row] {
-      set box [$fill getBBox]
-      if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width} {
-        odb::dbInst_destroy $fill
-        incr fill_removed
-      } else {
-        lappend kept $fill
+proc remove_fill_around {insts} {
+  global fill_by_row fill_removed row_origin row_height half_width
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row_y [expr {$row_origin + ($y - $row_origin) / $row_height * $row_height}]
+    for {set row [expr {$row_y - 3 * $row_height}]} {$row <= $row_y + 3 * $row_height} {incr row $row_height} {
+      if {![dict exists $fill_by_row $row]} continue
+      set kept [list]
+      foreach fill [dict get $fill_by_row $row] {
+        set box [$fill getBBox]
+        if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width} {
+          odb::dbInst_destroy $fill
+          incr fill_removed
+        } else {
+          lappend kept $fill
+        }
       }
+      dict set fill_by_row $row $kept
     }
-    dict set fill_by_row $row $kept
   }
 }
+remove_fill_around $added
 puts "ECO: $fill_removed fill cells taken out around the new cells"
 
 # Each new cell keeps a site free on each side, because in run R6 a new cell beside a counter flop
@@ -315,24 +318,7 @@ puts "ECO: repair added [llength $repaired] buffers; $restored start cells that 
 
 # The repair's buffers get free sites around them too, and every new cell is legalized again with the
 # start cells locked.
-foreach inst $repaired {
-  lassign [$inst getLocation] x y
-  set row_y [expr {$row_origin + ($y - $row_origin) / $row_height * $row_height}]
-  for {set row [expr {$row_y - 3 * $row_height}]} {$row <= $row_y + 3 * $row_height} {incr row $row_height} {
-    if {![dict exists $fill_by_row $row]} continue
-    set kept [list]
-    foreach fill [dict get $fill_by_row $row] {
-      set box [$fill getBBox]
-      if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width} {
-        odb::dbInst_destroy $fill
-        incr fill_removed
-      } else {
-        lappend kept $fill
-      }
-    }
-    dict set fill_by_row $row $kept
-  }
-}
+remove_fill_around $repaired
 set added [concat $added $repaired]
 foreach inst $repaired {
   dpl::set_padding_inst $inst 1 1
