@@ -17,10 +17,10 @@ sign-off.** The change is specified (doc/interface.rst, section Clear on read), 
 (doc/design_review.rst, rows E1 to E10), held as patches in eco/, tested by the patched bench in CI,
 and proved on the register block. Its ECO stage derives a patch that ABC proves equivalent to the
 patched RTL's register block, places and routes it on release 1.1's routed tile and repairs what it
-touched. In run R6 part of the ECO's sign-off ran on that layout: equiv, slack (+13.2 ps setup, +7.5 ps
+touched. In run R6 (ECO stage at commit ee09616) part of the ECO's sign-off ran on that layout: equiv, slack (+13.2 ps setup, +7.5 ps
 hold), electrical, placement and corners pass; structure (one undriven buffer input), parasitics (101
 nets without wires after the final repair) and frozen (one unused exception, since removed) fail, each
-with its cause in runs/eco1_r6.rst.
+with its cause in runs/eco1_r6.rst. The failing items stand in signoff/pending.
 
 **Release 1.1 (below) is signed off at both levels**: in run R5 `signoff run` gave SIGNOFF PASS on
 fec_phy and on fec_tile, also under `--release`, and every own script passes (13 of 13 on the flow's
@@ -148,7 +148,7 @@ takes release 1.1 with the notes in doc/integration.rst. Release 1.2 is not yet 
 
 ## Open items
 
-Release 1.1: no sign-off item is open, and signoff/pending is gone.
+Release 1.1: no sign-off item is open, and signoff/pending holds rows of the ECO level (fec_tile_eco1) only.
 
 Release 1.2 (functional ECO 1) is open:
 
