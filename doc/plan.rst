@@ -1121,10 +1121,18 @@ Layout
 - Only the nets whose pins changed lose their wires. The router puts them back into the old wiring with
   every net's non-default rule taken off for the route, as in the tile's own ECO, and the stage fails if
   markers remain.
-- The fill goes back and the layout is extracted. A final repair on the extracted wires makes only
-  threshold-voltage swaps, and the stage reports any setup, hold or slew miss that remains for sign-off
-  to judge. In run R6 these swaps took the wires off the swapped cells' nets, which must be routed again
-  (runs/eco1_r6.rst).
+- The removed gates' output nets go with them, and so does any buffer of the flow that a removed gate
+  leaves without a driver, since such a buffer leads only to loads that the plan moved. The fill goes
+  back, and the stage writes the routed patch (11_eco_route).
+- A stage of its own (``flow/eco1_repair.tcl``) extracts the routed patch and repairs setup and slew by
+  threshold-voltage swaps alone, since the flavours of a cell share its outline and pins and a swap keeps
+  every place and wire. The swaps are made on the database one at a time: the largest cell delay on the
+  worst setup path goes to the next faster flavour, and a swap that does not help that path's endpoint,
+  worsens the worst setup slack or takes hold below 5 ps is undone. Flops, macros and the clock network
+  keep their masters. The drivers of nets over the slew limit go to SLVT. The stage fails if any net has
+  lost its wires, and reports any miss that remains for sign-off to judge. OpenROAD's ``repair_timing``
+  made the same kind of swaps in run R6 but took the wires off the swapped cells' nets
+  (runs/eco1_r6.rst), which is why the stage makes its own.
 - The tile's own scripts then check the route, write the final views and stream the GDS, in a folder
   whose build/fec_tile is the ECO's.
 

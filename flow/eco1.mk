@@ -76,10 +76,14 @@ define eco1_stage
 	    $(OPENROAD) -threads $(THREADS_fec_tile) -no_init -exit $(1)'
 endef
 
-$(ECO1)/11_eco.odb: FORCE eco1-root build/fec_tile/12_route_check.odb $(ECO1)/plan.tcl \
-                    flow/eco1.tcl flow/eco_procs.tcl flow/extract.tcl flow/fec_tile/routing.tcl $(common_fec_tile)
-	$(call eco1_stage,flow/eco1.tcl,11_eco,,START_DB=$(CURDIR)/build/fec_tile/12_route_check.odb \
+$(ECO1)/11_eco_route.odb: FORCE eco1-root build/fec_tile/12_route_check.odb $(ECO1)/plan.tcl \
+                          flow/eco1.tcl flow/eco_procs.tcl flow/fec_tile/routing.tcl $(common_fec_tile)
+	$(call eco1_stage,flow/eco1.tcl,11_eco_route,,START_DB=$(CURDIR)/build/fec_tile/12_route_check.odb \
 	  PLAN=$(CURDIR)/$(ECO1)/plan.tcl PREFIX=u_reg_block/)
+
+$(ECO1)/11_eco.odb: FORCE eco1-root $(ECO1)/11_eco_route.odb flow/eco1_repair.tcl flow/eco_procs.tcl \
+                    flow/extract.tcl $(common_fec_tile)
+	$(call eco1_stage,flow/eco1_repair.tcl,11_eco)
 
 $(ECO1)/12_route_check.odb: FORCE eco1-root $(ECO1)/11_eco.odb flow/route_check.tcl $(common_fec_tile)
 	$(call eco1_stage,flow/route_check.tcl,12_route_check)

@@ -1,3 +1,6 @@
+# FUNCTIONAL ECO 1: THE PATCH
+# From release 1.1's checked routed tile to 11_eco_route: the plan's edits, placement of the new cells
+# with every start cell locked, repair of the touched nets, and their route.
 source flow/libraries.tcl
 set level $::env(LEVEL)
 read_timing_views $level {SS FF}
@@ -109,10 +112,12 @@ foreach item $eco_rewired {
   $iterm connect [plan_net $net]
 }
 
-# The removed gates' output nets go with them, once nothing else is on them.
-set removed 0
-foreach name $eco_removed {
-  set inst [find_cell $name]
+# The removed gates' output nets go with them, once nothing else is on them. The flow's own buffers
+# on such a net (placement and repair buffers, which the synthesized netlist does not hold) are left
+# without a driver and lead only to loads that the patch moved, so they go too: in run R6 one of them
+# stayed with an undriven input, which sign-off's structure check failed.
+proc remove_dead {inst} {
+  global removed plan_removed emptied
   set outputs [list]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -122,9 +127,37 @@ foreach name $eco_removed {
   odb::dbInst_destroy $inst
   incr removed
   foreach net $outputs {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
+    if {[$net getFirstOutput] ne "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} {
+      error "ECO: port net [$net getName] is left without a driver"
     }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[dict exists $plan_removed [$load getName]]} continue
+      if {![regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        error "ECO: [$load getName]/[[$iterm getMTerm] getName] is left without a driver"
+      }
+      remove_dead $load
+    }
+    lappend emptied $net
+  }
+}
+
+set plan_removed [dict create]
+foreach name $eco_removed {
+  dict set plan_removed [database_name $name] 1
+}
+set removed 0
+set emptied [list]
+foreach name $eco_removed {
+  set inst [[ord::get_db_block] findInst [database_name $name]]
+  if {$inst ne "NULL"} {
+    remove_dead $inst
+  }
+}
+foreach net [lsort -unique $emptied] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
   }
 }
 set added [concat $added $ties]
@@ -379,72 +412,6 @@ if {$markers > 0} {
 filler_placement $fill_masters
 check_placement -verbose
 global_connect
-write_db build/$level/11_eco.odb
-
-# TIMING AFTER
-read_extraction 11_eco eco1_after
-report_state "AFTER ECO"
-
-# FINAL REPAIR
-# On the extracted wires only threshold-voltage swaps are made, since they keep every cell's width:
-# setup repair whose other moves are undone, and the drivers of nets over their slew limit moved to
-# SLVT. In run R6 the route left -17.1 ps of setup and 13 pins up to 2.5 ps over 320 ps. Note that
-# repair_timing's swaps took the wires off the swapped cells' nets there (101 nets, found by sign-off's
-# parasitics check), so those nets still need a route of their own after this repair.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [$inst getMaster]
-}
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    error "ECO: the final repair added $name"
-  }
-  set old [dict get $masters $name]
-  if {[$inst getMaster] ne $old} {
-    if {[$old getWidth] != [[$inst getMaster] getWidth]} {
-      $inst swapMaster $old
-    } else {
-      incr swapped
-    }
-  }
-}
-report_check_types -max_slew -violators > build/$level/reports/eco1_slew.rpt
-set file [open build/$level/reports/eco1_slew.rpt]
-set text [read $file]
-close $file
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  set master_name [[$inst getMaster] getName]
-  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
-    set faster [[ord::get_db] findMaster ${stem}SL]
-    if {$faster ne "NULL"} {
-      $inst swapMaster $faster
-      incr swapped
-    }
-  }
-}
-puts "ECO: final repair swapped the threshold voltage of $swapped cells"
-write_db build/$level/11_eco.odb
-
-# The patch must leave timing and slew met, since release 1.1 met them; what it touched is named in
-# the endpoint reports.
-report_state "AFTER FINAL REPAIR"
-write_endpoint_slack build/$level/reports/endpoints_eco1
-set worst_setup [worst_slack -max]
-set worst_hold [worst_slack -min]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses [sta::max_capacitance_violation_count]
-puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance misses" \
-  $worst_setup $worst_hold $slew_misses $cap_misses]
-if {$worst_setup < 0 || $worst_hold < 0 || $slew_misses > 0 || $cap_misses > 0} {
-  puts "ECO: the patched tile misses timing after its final repair"
-} else {
-  puts "ECO: nothing to repair"
-}
+# The repair on the extracted wires is a stage of its own (flow/eco1_repair.tcl), so that it can run
+# again without this route.
+write_db build/$level/11_eco_route.odb

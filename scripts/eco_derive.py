@@ -1030,8 +1030,19 @@ def main():
             plan["old_drivers"][net] = ["input", loads[0] if loads else None]
         else:
             raise SystemExit(f"eco_derive: no driver for net {net}")
+    # The nets that the plan's edits touch, by the old netlist's names: those of the added cells (a
+    # constant input counts once for each tie cell that it takes), both nets of each rewired pin, and
+    # those of the removed cells. The sign-off bound on rerouted nets follows from this count.
+    touched = {net for cell in plan["added"] for net in cell["pins"].values() if net not in ("1'h0", "1'h1")}
+    ties = sum(1 for cell in plan["added"] for net in cell["pins"].values() if net in ("1'h0", "1'h1"))
+    touched |= {item["from"] for item in plan["rewired"]} | {item["to"] for item in plan["rewired"]}
+    for name in plan["removed"]:
+        if name not in old_cells:
+            raise SystemExit(f"eco_derive: the removed cell {name} is not in the old netlist")
+        touched |= set(old_cells[name]["pins"].values())
     plan["summary"] = {"cells_added": len(plan["added"]), "cells_removed": len(plan["removed"]),
-                       "pins_rewired": len(plan["rewired"]), "verified": ok}
+                       "pins_rewired": len(plan["rewired"]), "nets_touched": len(touched) + ties,
+                       "verified": ok}
     with open(args.plan, "w") as file:
         json.dump(plan, file, indent=1)
     if args.tcl:

@@ -20,3 +20,16 @@ start = "build/fec_tile/12_route_check.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_reg_block/_*_", "u_reg_block/clear_on_read*"]
 reason = "the ECO removes the register block's synthesized gates that its patch leaves without loads, and adds the CONTROL flop as a new sink of one core_clk leaf net; every other start cell keeps its place, which the ECO stage itself checks"
+
+# GOALS
+# Bounds from the ECO's plan (build/fec_tile_eco1/plan.json, summary, written by scripts/eco_derive.py):
+# it adds 314 cells and touches 717 nets. The layout adds the pre-route repair's buffers to the cells
+# (21 in run R6), allowed for by a tenth more, and the detailed router moves the wires of neighbouring
+# nets too (1,001 rerouted against 743 touched by the stage in run R6), allowed for by half again.
+[[goal]]
+figure = "cells_added"
+max = 345
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1075
