@@ -106,6 +106,18 @@ eco1-stream:
 
 eco1: $(ECO1)/final.gds $(ECO1)/1_synth.v
 
+# PICTURE
+# The region of the added cells, highlighted, for the run record. The highlight needs the GUI, which
+# runs offscreen.
+$(ECO1)/fec_tile_eco1_added.png: FORCE eco1-root $(ECO1)/12_route_check.odb $(ECO1)/start_cells.txt \
+                                 flow/eco1_image.tcl
+	@flow/stage.sh $(ECO1)/stamps/image_added $(ECO1)/logs/image_added.log "$@" "$(filter-out FORCE eco1-root,$^)" "" -- \
+	  bash -c 'cd $(eco1_root) && env QT_QPA_PLATFORM=offscreen LEVEL=fec_tile STAGE=12_route_check \
+	    START_CELLS=$(CURDIR)/$(ECO1)/start_cells.txt PICTURE=$(CURDIR)/$@ $(OPENROAD) -gui -no_init -exit flow/eco1_image.tcl'
+
+.PHONY: eco1-image
+eco1-image: $(ECO1)/fec_tile_eco1_added.png
+
 # HAND-OFF VIEWS
 # The ECO'd tile's views keep the cell name fec_tile, in a folder of their own.
 eco1_view_files := $(foreach corner,$(view_corners),$(ECO1_VIEWS)/fec_tile_$(corner).lib \
