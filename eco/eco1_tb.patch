@@ -1,5 +1,5 @@
 diff --git a/tb/fec_tile_tb.sv b/tb/fec_tile_tb.sv
-index ecbb060..a7277f9 100644
+index ecbb060..e3ae4c2 100644
 --- a/tb/fec_tile_tb.sv
 +++ b/tb/fec_tile_tb.sv
 @@ -14,6 +14,7 @@ module fec_tile_tb;
@@ -10,7 +10,63 @@ index ecbb060..a7277f9 100644
    localparam int CORRECTED_CODEWORDS = 0;
    localparam int CORRECTED_SYMBOLS = 1;
    localparam int UNCORRECTABLE_CODEWORDS = 2;
-@@ -378,6 +379,7 @@ module fec_tile_tb;
+@@ -53,15 +54,36 @@ module fec_tile_tb;
+   logic [83:0] scan_in = '0;
+   logic [83:0] scan_out;
+ 
++  // Inputs set by the run tasks reach the tile, and the bench's always blocks, 1 ps later. Verilator executes
++  // a <= in an initial block as =, so a value set just after a clock edge would otherwise be taken at that
++  // edge or at the next, depending on how Verilator orders each build's flops.
++  wire core_rst_n_delayed;
++  wire [7:0] rx_rst_n_delayed;
++  wire [7:0] tx_rst_n_delayed;
++  wire mgmt_rst_n_delayed;
++  wire reg_req_delayed;
++  wire reg_write_delayed;
++  wire [9:0] reg_addr_delayed;
++  wire [31:0] reg_wdata_delayed;
++
++  assign #0.001 core_rst_n_delayed = core_rst_n;
++  assign #0.001 rx_rst_n_delayed = rx_rst_n;
++  assign #0.001 tx_rst_n_delayed = tx_rst_n;
++  assign #0.001 mgmt_rst_n_delayed = mgmt_rst_n;
++  assign #0.001 reg_req_delayed = reg_req;
++  assign #0.001 reg_write_delayed = reg_write;
++  assign #0.001 reg_addr_delayed = reg_addr;
++  assign #0.001 reg_wdata_delayed = reg_wdata;
++
+   fec_tile dut (
+     .core_clk(core_clk),
+-    .core_rst_n(core_rst_n),
++    .core_rst_n(core_rst_n_delayed),
+     .rx_clk(rx_clk),
+-    .rx_rst_n(rx_rst_n),
++    .rx_rst_n(rx_rst_n_delayed),
+     .tx_clk(tx_clk),
+-    .tx_rst_n(tx_rst_n),
++    .tx_rst_n(tx_rst_n_delayed),
+     .mgmt_clk(mgmt_clk),
+-    .mgmt_rst_n(mgmt_rst_n),
++    .mgmt_rst_n(mgmt_rst_n_delayed),
+     .serdes_rx_data(serdes_rx_data),
+     .serdes_tx_data(serdes_tx_data),
+     .link_rx_valid(link_rx_valid),
+@@ -70,10 +92,10 @@ module fec_tile_tb;
+     .link_tx_valid(link_tx_valid),
+     .link_tx_data(link_tx_data),
+     .link_tx_ready(link_tx_ready),
+-    .reg_req(reg_req),
+-    .reg_write(reg_write),
+-    .reg_addr(reg_addr),
+-    .reg_wdata(reg_wdata),
++    .reg_req(reg_req_delayed),
++    .reg_write(reg_write_delayed),
++    .reg_addr(reg_addr_delayed),
++    .reg_wdata(reg_wdata_delayed),
+     .reg_ack(reg_ack),
+     .reg_rdata(reg_rdata),
+     .scan_en(scan_en),
+@@ -378,6 +400,7 @@ module fec_tile_tb;
    longint workload_times [$];
    int watch_index [8];
    logic [2:0] watch_status [8];
@@ -18,7 +74,7 @@ index ecbb060..a7277f9 100644
    real latency_ref = -1;
    real latency_min = 1e9;
    real latency_max = -1;
-@@ -461,11 +463,12 @@ module fec_tile_tb;
+@@ -461,11 +484,12 @@ module fec_tile_tb;
      if (status == UNCORRECTABLE) n_blocks10[i]++;
      if (status == NOT_CHECKED) n_unchecked[i]++;
  
@@ -29,11 +85,22 @@ index ecbb060..a7277f9 100644
          && status == rx_partner_status[i] && rx_matches(i, rx_partner_index[i], data, status, t, 1)))
        rx_partner_due[i] = 0;
 -    rx_partner_may_vanish[i] = 0;
-+    if (core_rst_n) rx_partner_may_vanish[i] = 0;
++    if (core_rst_n_delayed) rx_partner_may_vanish[i] = 0;
  
      if (rx_partner_due[i]) begin
        rx_partner_due[i] = 0;
-@@ -531,6 +534,7 @@ module fec_tile_tb;
+@@ -488,7 +512,9 @@ module fec_tile_tb;
+     end else if (rx_ptr[i] < rx_wire[i].size() && rx_matches(i, rx_ptr[i], data, status, t)) begin
+       k = rx_ptr[i];
+     end else if (!rx_strict[i]) begin
+-      limit = rx_ptr[i] + 800;
++      // A lock search at false offsets delivers blocks that match nothing for up to the 12000 cycles that
++      // the lock run allows, about 1,700 blocks.
++      limit = rx_ptr[i] + 2000;
+       for (int m = rx_ptr[i] + 1; m < rx_wire[i].size() && m < limit; m++)
+         if (rx_matches(i, m, data, status, t)) begin
+           k = m;
+@@ -531,6 +557,7 @@ module fec_tile_tb;
      rx_last_latency[i] = rx_strict[i] ? whole_latency(entry.time_ps) : 0;
      rx_ptr[i] = k + 1;
      if (k == watch_index[i]) watch_status[i] = {1'b0, status};
@@ -41,7 +108,57 @@ index ecbb060..a7277f9 100644
      latency = cycles_between(entry.time_ps, t);
      if (entry.distinct) begin
        // runs counted before the latency was known may rest on a wrong pairing of repeated blocks
-@@ -1263,7 +1267,10 @@ module fec_tile_tb;
+@@ -1001,10 +1028,10 @@ module fec_tile_tb;
+     // the receiver reads a codeword cut by a transmit reset with the zeros that follow, and can correct it
+     // when only its FEC field was lost, so the cut blocks are completed from the words that follow and
+     // passed to the receive reference (mon_cut counts the blocks still to complete).
+-    if (!core_rst_n) mon_cut[i] = 0;
+-    if (mon_cut[i] == 0 && !mon_clear[i] && core_rst_n && !tx_rst_n[i] && word == 0 && mon_synced[i] && mon_count[i] > 0)
++    if (!core_rst_n_delayed) mon_cut[i] = 0;
++    if (mon_cut[i] == 0 && !mon_clear[i] && core_rst_n_delayed && !tx_rst_n_delayed[i] && word == 0 && mon_synced[i] && mon_count[i] > 0)
+       mon_cut[i] = mon_next_b[i] ? 1 : 2;
+-    if (mon_cut[i] == 0 && (mon_clear[i] || ((!tx_rst_n[i] || !core_rst_n) && word == 0))) begin
++    if (mon_cut[i] == 0 && (mon_clear[i] || ((!tx_rst_n_delayed[i] || !core_rst_n_delayed) && word == 0))) begin
+       mon_clear[i] = 0;
+       mon_count[i] = 0;
+       mon_synced[i] = 0;
+@@ -1207,7 +1234,7 @@ module fec_tile_tb;
+ 
+     // link_rx
+     always @(posedge core_clk) begin
+-      tx_reset_age[i] <= tx_rst_n[i] ? 0 : tx_reset_age[i] + 1;
++      tx_reset_age[i] <= tx_rst_n_delayed[i] ? 0 : tx_reset_age[i] + 1;
+       if (outputs_checked && $isunknown({link_rx_valid[i], link_tx_ready[i]})) fail($sformatf("phy %0d: unknown control output", i));
+       if (!link_rx_valid[i] && rx_strict[i] && cycle - rx_last_valid[i] > 9) begin
+         fail($sformatf("phy %0d: no link_rx block for %0d cycles while lock holds", i, cycle - rx_last_valid[i]));
+@@ -1241,21 +1268,21 @@ module fec_tile_tb;
+         tx_lost_check(i);
+       end
+       // link_tx_ready falls within 3 cycles of the reset leaving the core synchronizer (2 cycles)
+-      if (!tx_rst_n[i] && tx_reset_age[i] >= 5 && link_tx_ready[i])
++      if (!tx_rst_n_delayed[i] && tx_reset_age[i] >= 5 && link_tx_ready[i])
+         fail($sformatf("phy %0d: link_tx_ready high %0d cycles into a tx reset", i, tx_reset_age[i]));
+-      if (!tx_rst_n[i] && tx_reset_age[i] >= 12 && serdes_tx_data[40 * i +: 40] != 0)
++      if (!tx_rst_n_delayed[i] && tx_reset_age[i] >= 12 && serdes_tx_data[40 * i +: 40] != 0)
+         fail($sformatf("phy %0d: serdes_tx_data not 0 during tx reset", i));
+     end
+   end
+ 
+   // PORTS DURING CORE RESET
+   always @(posedge core_clk) begin
+-    core_reset_age <= core_rst_n ? 0 : core_reset_age + 1;
+-    if (!core_rst_n && core_reset_age >= 8) begin
++    core_reset_age <= core_rst_n_delayed ? 0 : core_reset_age + 1;
++    if (!core_rst_n_delayed && core_reset_age >= 8) begin
+       if (link_rx_valid != 0) fail("link_rx_valid during core reset");
+       if (link_tx_ready != 0) fail("link_tx_ready during core reset");
+     end
+-    if (!core_rst_n && core_reset_age >= 16 && serdes_tx_data != 0) fail("serdes_tx_data not 0 during core reset");
++    if (!core_rst_n_delayed && core_reset_age >= 16 && serdes_tx_data != 0) fail("serdes_tx_data not 0 during core reset");
+     if (outputs_checked && $isunknown({reg_ack, link_rx_valid, link_tx_ready})) fail("unknown control output");
+   end
+ 
+@@ -1263,12 +1290,15 @@ module fec_tile_tb;
    int mgmt_reset_age = 0;
    longint reg_req_cycle;
    longint reg_ack_cycle;
@@ -51,8 +168,15 @@ index ecbb060..a7277f9 100644
 +  longint counter_taken [8][5];       // counts carried off by clearing reads
  
    always @(posedge mgmt_clk) begin
-     mgmt_reset_age <= mgmt_rst_n ? 0 : mgmt_reset_age + 1;
-@@ -1290,6 +1297,7 @@ module fec_tile_tb;
+-    mgmt_reset_age <= mgmt_rst_n ? 0 : mgmt_reset_age + 1;
++    mgmt_reset_age <= mgmt_rst_n_delayed ? 0 : mgmt_reset_age + 1;
+     if (outputs_checked && test_name == "registers" && !reg_ack && reg_rdata != 0) fail($sformatf("reg_rdata 0x%08x while reg_ack is 0 (request %0d, address 0x%03x)", reg_rdata, reg_req, reg_addr));
+-    if ((!mgmt_rst_n && mgmt_reset_age >= 3) || (!core_rst_n && core_reset_age >= 40)) begin
++    if ((!mgmt_rst_n_delayed && mgmt_reset_age >= 3) || (!core_rst_n_delayed && core_reset_age >= 40)) begin
+       if (reg_ack) fail("reg_ack high during a reset");
+       if (reg_rdata != 0) fail("reg_rdata not 0 during a reset");
+     end
+@@ -1290,6 +1320,7 @@ module fec_tile_tb;
      reg_req_cycle = cycle;
      do begin
        @(posedge mgmt_clk);
@@ -60,7 +184,7 @@ index ecbb060..a7277f9 100644
        waited++;
      end while (!reg_ack && waited < limit && !reg_abort);
      if (reg_ack) begin
-@@ -1311,6 +1319,15 @@ module fec_tile_tb;
+@@ -1311,6 +1342,15 @@ module fec_tile_tb;
      else if (!quiet && waited > 9) fail($sformatf("reg_ack fell %0d mgmt_clk cycles after reg_req", waited - 1));
    endtask
  
@@ -76,7 +200,7 @@ index ecbb060..a7277f9 100644
    task automatic reg_read(input logic [9:0] addr, output logic [31:0] data);
      bit acked;
      reg_access(0, addr, '0, data, acked);
-@@ -1332,6 +1349,26 @@ module fec_tile_tb;
+@@ -1332,6 +1372,26 @@ module fec_tile_tb;
      return 10'(16 + 8 * i + which);
    endfunction
  
@@ -103,7 +227,7 @@ index ecbb060..a7277f9 100644
    task automatic write_enable(input logic [7:0] rx_mask, input logic [7:0] tx_mask);
      reg_store(ADDR_ENABLE, {16'b0, tx_mask, rx_mask});
      for (int i = 0; i < 8; i++) begin
-@@ -1360,6 +1397,7 @@ module fec_tile_tb;
+@@ -1360,6 +1420,7 @@ module fec_tile_tb;
        n_drop_certain[i] = 0;
        n_expected10[i] = 0;
        corrected_times[i].delete();
@@ -111,7 +235,7 @@ index ecbb060..a7277f9 100644
      end
    endfunction
  
-@@ -1375,6 +1413,7 @@ module fec_tile_tb;
+@@ -1375,6 +1436,7 @@ module fec_tile_tb;
  
    function automatic void core_reset_released();
      clear_counts();
@@ -119,7 +243,7 @@ index ecbb060..a7277f9 100644
      for (int i = 0; i < 8; i++) begin
        tx_sent_ptr[i] = tx_sent[i].size();
        tx_strict[i] = 1;
-@@ -1555,11 +1594,12 @@ module fec_tile_tb;
+@@ -1555,11 +1617,12 @@ module fec_tile_tb;
  
    // COUNTERS
    task automatic check_counters(input logic [7:0] mask, input string what);
@@ -134,7 +258,7 @@ index ecbb060..a7277f9 100644
        if (value[CORRECTED_CODEWORDS] != n_corrected[i])
          fail($sformatf("%s: phy %0d corrected codewords %0d, link_rx showed %0d", what, i, value[CORRECTED_CODEWORDS], n_corrected[i]));
        if (value[CORRECTED_SYMBOLS] != n_symbols[i])
-@@ -1649,6 +1689,20 @@ module fec_tile_tb;
+@@ -1649,6 +1712,20 @@ module fec_tile_tb;
        fail($sformatf("counter read during increments gives %0d, outside %0d to %0d", value, lower, upper));
    endtask
  
@@ -155,7 +279,7 @@ index ecbb060..a7277f9 100644
    // RUN: TRAFFIC
    // Random traffic with 0 to 4 symbol errors on every phy; the encoder is off on phys 2 and 5 so that the
    // bench can place errors in any symbol and send header faults.
-@@ -1656,6 +1710,9 @@ module fec_tile_tb;
+@@ -1656,6 +1733,9 @@ module fec_tile_tb;
      int weights [5] = '{40, 25, 20, 10, 5};
      logic [31:0] value;
      logic [31:0] previous = 0;
@@ -165,7 +289,7 @@ index ecbb060..a7277f9 100644
      int lower;
      int upper;
      watchdog_cycles = 60000;
-@@ -1685,6 +1742,29 @@ module fec_tile_tb;
+@@ -1685,6 +1765,29 @@ module fec_tile_tb;
      write_enable(8'hFF, 8'hDB);
      wait_cycles(300);
  
@@ -195,7 +319,28 @@ index ecbb060..a7277f9 100644
      wait_drained(8'hFF, 10000, "traffic");
      check_counters(8'hFF, "traffic");
      for (int i = 0; i < 8; i++)
-@@ -2805,17 +2885,286 @@ module fec_tile_tb;
+@@ -1744,7 +1847,8 @@ module fec_tile_tb;
+       $display("workload: %0d corrected codewords delivered in %0d saturated cycles, %0.4f cycles each by the fit, %0.4f by the window",
+                count, window_end - window_start, interval, real'(window_end - window_start) / real'(count));
+       $display("FIGURE decode_interval_cycles %0.2f", interval);
+-      if (real'(longint'(interval * 100.0 + 0.5)) / 100.0 > INTERVAL_LIMIT)
++      // The cast to longint already rounds to the nearest integer.
++      if (real'(longint'(interval * 100.0)) / 100.0 > INTERVAL_LIMIT)
+         fail($sformatf("decode interval %0.2f cycles, over %0.2f", interval, INTERVAL_LIMIT));
+     end
+     for (int i = 0; i < 8; i++) begin
+@@ -2358,8 +2462,10 @@ module fec_tile_tb;
+     tx_rst_n = '0;
+     core_reset_asserted();
+     direct = '0;
++    // Blocks taken from the random start state are owed nothing, however long ago they were taken.
+     for (int i = 0; i < 8; i++) begin
+       tx_source[i].delete();
++      tx_sent_ptr[i] = tx_sent[i].size();
+       tx_strict[i] = 1;
+       mon_clear[i] = 1;
+     end
+@@ -2805,17 +2911,286 @@ module fec_tile_tb;
      check_counters(8'hFF, "rx_cut");
    endtask
  
@@ -484,7 +629,7 @@ index ecbb060..a7277f9 100644
      start_loopback("registers");
      reg_expect(ADDR_LOCK, 32'h0000FFFF, "LOCK");
  
-@@ -2830,6 +3179,14 @@ module fec_tile_tb;
+@@ -2830,6 +3205,14 @@ module fec_tile_tb;
      end
      reg_expect(ADDR_ENABLE, ENABLE_RESET, "ENABLE after unmapped writes");
      reg_expect(ADDR_ID, ID_VALUE, "ID after unmapped writes");
@@ -499,7 +644,7 @@ index ecbb060..a7277f9 100644
      write_enable(8'h5A, 8'hC3);
      reg_expect(ADDR_ENABLE, 32'h0000C35A, "ENABLE read back");
      write_enable(8'hFF, 8'hFF);
-@@ -2869,6 +3226,129 @@ module fec_tile_tb;
+@@ -2869,6 +3252,129 @@ module fec_tile_tb;
      n_symbols[0] = 0;
      check_counters(8'hFF, "registers");
  
@@ -629,7 +774,7 @@ index ecbb060..a7277f9 100644
      // a request raised during a mgmt reset waits for the end of the reset
      @(posedge mgmt_clk);
      mgmt_rst_n <= 1'b0;
-@@ -2883,6 +3363,7 @@ module fec_tile_tb;
+@@ -2883,6 +3389,7 @@ module fec_tile_tb;
      join
      if (value != ID_VALUE) fail($sformatf("request held over a mgmt reset reads 0x%08x", value));
      if (reg_ack_cycle < release_cycle) fail("request acknowledged during a mgmt reset");
@@ -637,7 +782,7 @@ index ecbb060..a7277f9 100644
  
      // and during a core reset
      @(posedge core_clk);
-@@ -2900,7 +3381,10 @@ module fec_tile_tb;
+@@ -2900,7 +3407,10 @@ module fec_tile_tb;
      join
      if (value != ENABLE_RESET) fail($sformatf("request held over a core reset reads ENABLE 0x%08x", value));
      if (reg_ack_cycle < release_cycle) fail("request acknowledged during a core reset");
@@ -648,7 +793,7 @@ index ecbb060..a7277f9 100644
    endtask
  
    // Every variable of the bench is set here, since a gate-level run starts them at random.
-@@ -2916,6 +3400,13 @@ module fec_tile_tb;
+@@ -2916,6 +3426,13 @@ module fec_tile_tb;
      band_high = -1;
      band_count = 0;
      reg_ack_cycle = 0;
@@ -662,7 +807,7 @@ index ecbb060..a7277f9 100644
      deadline_busy = 0;
      for (int i = 0; i < 8; i++) begin
        tx_sent_ptr[i] = 0;
-@@ -2960,6 +3451,7 @@ module fec_tile_tb;
+@@ -2960,6 +3477,7 @@ module fec_tile_tb;
        drops_max[i] = 0;
        watch_index[i] = -1;
        watch_status[i] = 3'b100;
