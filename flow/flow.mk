@@ -307,15 +307,16 @@ ci-flow: build/fec_phy/5_global_place.odb
 
 # SIGN-OFF
 # Every level to GDS and the ECO on the tile, then the partition's run ahead of the others, which
-# need its verdict. The tile's and the ECO's runs go side by side, and our own checks and the views
-# follow on every level. Everything runs whatever a run gives, and the target fails at the end if a
-# run failed (an open one, whose misses stand in signoff/pending, counts as passed) or a check did.
+# need its verdict, and then the tile's and the ECO's. Those two go one after the other, because one
+# step of a tile's run reached 25 GB in run R7, where three such runs at once ran out of memory. Our
+# own checks and the views follow on every level. Everything runs whatever a run gives, and the target
+# fails at the end if a run failed (an open one, whose misses stand in signoff/pending, counts as
+# passed) or a check did.
 .PHONY: signoff
 signoff: build/fec_phy/final.gds build/fec_tile/final.gds build/fec_phy/1_synth.v build/fec_tile/1_synth.v eco1
 	$(SIGNOFF) run signoff/fec_phy.toml; phy=$$?; \
-	$(SIGNOFF) run signoff/fec_tile.toml > build/signoff_fec_tile.log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run signoff/fec_tile.toml; tile=$$?; \
 	$(SIGNOFF) run signoff/fec_tile_eco1.toml; eco=$$?; \
-	wait $$tile; tile=$$?; cat build/signoff_fec_tile.log; \
 	$(SUBMAKE) own-checks; own=$$?; \
 	$(SUBMAKE) views; views=$$?; \
 	echo "signoff: fec_phy $$phy, fec_tile $$tile, fec_tile_eco1 $$eco, own checks $$own, views $$views"; \
