@@ -327,3 +327,17 @@ figure. Each run has its own record in this folder.
      - ECO incremental route 3,252 to 0 in seven passes
      - see eco1_r6.rst
      - eco1_r6.rst
+   * - R7, release 1.2
+     - 86d4aee
+     - fec_tile_eco1
+     - the ECO's stages again on R6's build (release 1.1's stages up to date): the same plan, 161 cells
+       removed with the flow buffer that a removed gate left undriven, routed on its 743 touched nets,
+       then a stage of threshold-voltage swaps on the database (14 cells) that keeps every wire; sign-off
+       of the ECO level, the patched bench fixed for the netlists, and ``make signoff``
+     - +12.6 after the swaps (flow's timer and sign-off; -29.0 before them)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - ECO incremental route 2,632 to 0 in five passes; sign-off drc passed
+     - 8,864.2 (sign-off)
+     - eco1_r7.rst

@@ -12,15 +12,17 @@ findings with the tests that cover them are in doc/design_review.rst. Runs are r
 
 ## Status
 
-**Release 1.2 (functional ECO 1, the CONTROL register with its clearing read) is not yet built to
-sign-off.** The change is specified (doc/interface.rst, section Clear on read), reviewed
-(doc/design_review.rst, rows E1 to E10), held as patches in eco/, tested by the patched bench in CI,
-and proved on the register block. Its ECO stage derives a patch that ABC proves equivalent to the
-patched RTL's register block, places and routes it on release 1.1's routed tile and repairs what it
-touched. In run R6 (ECO stage at commit ee09616) part of the ECO's sign-off ran on that layout: equiv, slack (+13.2 ps setup, +7.5 ps
-hold), electrical, placement and corners pass; structure (one undriven buffer input), parasitics (101
-nets without wires after the final repair) and frozen (one unused exception, since removed) fail, each
-with its cause in runs/eco1_r6.rst. The failing items stand in signoff/pending.
+**Release 1.2 (functional ECO 1, the CONTROL register with its clearing read) passes its sign-off at
+the ECO level, but not yet in one `make signoff` from an empty build folder.** The change is specified
+(doc/interface.rst, section Clear on read), reviewed (doc/design_review.rst, rows E1 to E10), held as
+patches in eco/, tested by the patched bench in CI, and proved on the register block. The ECO's stages
+derive a patch that ABC proves equal to the patched RTL's register block, place and route it on release
+1.1's routed tile, and repair the extracted layout by threshold-voltage swaps alone (runs/eco1_r7.rst).
+In run R7 (layout at commit 6ebead4, sign-off at 86d4aee), `signoff run signoff/fec_tile_eco1.toml
+--record` gave SIGNOFF PASS: frozen (ports, pins, pin order, outline, clock tree, placement), equiv,
+setup +12.6 ps at SS, hold +7.4 ps at FF, DRC, LVS, the patched bench on RTL and netlists, mutants,
+power and IR. The ECO added 335 cells (the plan's 314 and 21 repair buffers), removed 161 and rerouted
+949 nets. The ECO'd tile's 11 views were written.
 
 **Release 1.1 (below) is signed off at both levels**: in run R5 `signoff run` gave SIGNOFF PASS on
 fec_phy and on fec_tile, also under `--release`, and every own script passes (13 of 13 on the flow's
@@ -126,8 +128,8 @@ Other targets:
 from the checked routed databases: GDS, LEF, Liberty at SS, TT and FF (one corner a session, from the
 SDC without set_driving_cell), the netlist, SPEF for each corner (the kit has one set of extraction
 rules, so the three files hold one extraction), and the SDC of both modes as the timer resolved it.
-The ECO'd tile's views go to build/views/fec_tile_eco1/ with the cell name fec_tile; they were not yet
-written in run R6. Nothing generated is committed. A view that cannot be written fails the target. In run R5 (release
+The ECO'd tile's views go to build/views/fec_tile_eco1/ with the cell name fec_tile, and run R7 wrote
+all 11. Nothing generated is committed. A view that cannot be written fails the target. In run R5 (release
 1.1), `make views` built all 22 files. The notes for
 chip integration are in doc/integration.rst.
 
@@ -148,17 +150,16 @@ takes release 1.1 with the notes in doc/integration.rst. Release 1.2 is not yet 
 
 ## Open items
 
-Release 1.1: no sign-off item is open, and signoff/pending holds rows of the ECO level (fec_tile_eco1) only.
+Release 1.1: no sign-off item is open, and signoff/pending is empty.
 
 Release 1.2 (functional ECO 1) is open:
 
-- No `make signoff` has yet run from a clean checkout through the ECO's sign-off. Run R6 rebuilt release
-  1.1 from an empty build folder (the same layout as R5: the same slack, markers and repairs at every
-  stage) and then ran the ECO stage, which needed four fixes (runs/eco1_r6.rst). Part of the ECO's
-  sign-off ran and fails on structure and parasitics: the stage leaves one of the flow's buffers with an
-  undriven input, and its final threshold-voltage repair takes the wires off 101 nets. The whole
-  `signoff run`, its `--record` and `--release` runs, the own scripts on the ECO'd tile and its views are
-  still to run, and the ECO's goals on cells_added and nets_rerouted are still to be set.
+- No single `make signoff` has yet run through every level from an empty build folder. Run R6 rebuilt
+  release 1.1 from an empty folder (the same layout as R5) and run R7 ran the ECO's stages and its
+  sign-off in that folder, where release 1.1's stages were up to date by the content of their inputs.
+  A `make signoff` started in run R7 ran out of memory with three tile-size sign-off runs at once, and
+  the target now runs the tile's and the ECO's one after the other. Rebuilding everything takes about
+  six hours.
 - The CONTROL flop is not a scan flop and stands on no chain, so the chains keep release 1.1's lengths.
   A stitched flop would change one chain's length and the tester's expected data.
 - The derived patch adds 314 cells for a change that a hand edit would make in a few dozen, because the
@@ -166,6 +167,12 @@ Release 1.2 (functional ECO 1) is open:
   patched RTL, and a metal-only version would need spares of those kinds.
 - The patched bench leaves a clearing read against a +2 increment of the uncorrectable or drop
   counter, overflow drops and engine-verdict lock losses unswept (runs/eco1_r6.rst, Tests).
+- Mutant 28 (rtl/syndrome_queue.sv, line 218, phy 3's late flag for pooled records) survives the
+  patched bench, which release 1.1's bench caught in its rx_cut run. The mutants check passes its bars
+  (29 of 30), but the mutant still needs a test of its own (runs/eco1_r7.rst).
+- The released bench drives the tile's resets and register port from tasks of an initial block, which
+  Verilator 5.046 runs as blocking assignments, so the edge at which the tile takes them depends on the
+  build. The patched bench delays them by 1 ps, and the released bench is unchanged (runs/eco1_r7.rst).
 
 Release 1.1 also leaves these:
 
