@@ -142,6 +142,12 @@ the ECO's sign-off one after the other (commit f4b1b78). The ECO's record run wa
     PASS  goals        4 of 4 items passed
     SIGNOFF PASS fec_tile_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+With the record committed (commit 099aaf7), ``signoff run signoff/fec_tile_eco1.toml --release`` on the
+same build gave::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fec_tile_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
 ================================= ============================= =============================
 figure                            release 1.1 (run R5)          release 1.2 (run R7)
 ================================= ============================= =============================
@@ -157,14 +163,16 @@ mutants caught, all / control     30 of 30, 19 of 20            29 of 30, 19 of 
 The power figures rest on the SRAMs' typical-only model and are estimates. Our own scripts on the ECO'd
 tile (``make own-fec_tile_eco1``, the flow's netlist and extraction) passed flat timing (+12.6 ps setup,
 +1.8 ps hold), clock insertion (core_clk 442.0 ps, skew 94.8 ps), offsets, hold buffers (2.28%), the
-SLVT share (0.5%) and the scan shift through 84 of 84 chains.
+SLVT share (0.5%), the scan shift through 84 of 84 chains, and the burst runs (sustained, burst and
+workload) on the ECO'd tile's final netlist with the fixed bench, 3 of 3.
 
 Two mutants survive the patched bench. Mutant 108 (control) is release 1.1's tile survivor 108, which
 the partition bench catches (runs/bench_mutants.rst). Mutant 28 (all) inverts bit 3 of
 ``pool_late_next`` in rtl/syndrome_queue.sv (line 218), phy 3's flag that one of its records in the
 pool turns late in the next cycle. Release 1.1's bench caught the same mutant in its rx_cut run (run
 R5), so the patched bench's input delays moved rx_cut off the case. A test aimed at it, with late drops
-of phy 3's pooled records, is still to be written.
+of phy 3's pooled records, has been written since (a sweep of late records in the rx_cut run, which
+fails on a hand-made copy of the mutant), but it has not been run through sign-off and is not in the
+repository yet.
 
-Not run here: a ``make signoff`` through every level in one go, and our own burst runs on the ECO'd
-tile's netlists with the fixed bench when this record was written (the runs were still going).
+Not run here: a ``make signoff`` through every level in one go.

@@ -12,17 +12,19 @@ findings with the tests that cover them are in doc/design_review.rst. Runs are r
 
 ## Status
 
-**Release 1.2 (functional ECO 1, the CONTROL register with its clearing read) passes its sign-off at
-the ECO level, but not yet in one `make signoff` from an empty build folder.** The change is specified
-(doc/interface.rst, section Clear on read), reviewed (doc/design_review.rst, rows E1 to E10), held as
-patches in eco/, tested by the patched bench in CI, and proved on the register block. The ECO's stages
-derive a patch that ABC proves equal to the patched RTL's register block, place and route it on release
-1.1's routed tile, and repair the extracted layout by threshold-voltage swaps alone (runs/eco1_r7.rst).
-In run R7 (layout at commit 6ebead4, sign-off at 86d4aee), `signoff run signoff/fec_tile_eco1.toml
---record` gave SIGNOFF PASS: frozen (ports, pins, pin order, outline, clock tree, placement), equiv,
-setup +12.6 ps at SS, hold +7.4 ps at FF, DRC, LVS, the patched bench on RTL and netlists, mutants,
-power and IR. The ECO added 335 cells (the plan's 314 and 21 repair buffers), removed 161 and rerouted
-949 nets. The ECO'd tile's 11 views were written.
+**Release 1.2 (functional ECO 1, the CONTROL register with its clearing read) is signed off at the
+ECO level, at commit 099aaf7, but not yet released: one `make signoff` from an empty build folder is
+still to run.** The change is specified (doc/interface.rst, section Clear on read), reviewed
+(doc/design_review.rst, rows E1 to E10), held as patches in eco/, tested by the patched bench in CI,
+and proved on the register block. The ECO's stages derive a patch that ABC proves equal to the patched
+RTL's register block, place and route it on release 1.1's routed tile, and repair the extracted layout
+by threshold-voltage swaps alone (runs/eco1_r7.rst). In run R7 (layout at commit 6ebead4, sign-off at
+86d4aee with the record of 099aaf7), `signoff run signoff/fec_tile_eco1.toml` gave SIGNOFF PASS with
+`--record` and again with `--release`: frozen (ports, pins, pin order, outline, clock tree,
+placement), equiv, setup +12.6 ps at SS, hold +7.4 ps at FF, DRC, LVS, the patched bench on RTL and
+netlists, mutants, power and IR. The ECO added 335 cells (the plan's 314 and 21 repair buffers), removed 161 and rerouted
+949 nets. Every own script passes on the ECO'd tile (flat timing, clock insertion, offsets, hold
+buffers, SLVT share, scan shift through 84 chains and the burst runs), and its 11 views were written.
 
 **Release 1.1 (below) is signed off at both levels**: in run R5 `signoff run` gave SIGNOFF PASS on
 fec_phy and on fec_tile, also under `--release`, and every own script passes (13 of 13 on the flow's
@@ -103,8 +105,8 @@ It checks the reference model and its generated vectors, runs the unit benches, 
 `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` at both levels, the
 patched bench of the ECO on its patched copy (`make eco1-bench`) and the ECO's proofs on the patched
 register block (`make eco1-checks`), the mutant checks, the partition's flow through global placement
-with its constraint and floorplan checks, and `signoff run --early` at both levels. It took 23 minutes
-from a clean clone with an empty HOME at commit 87f4e85.
+with its constraint and floorplan checks, and `signoff run --early` at both levels. It took 26 minutes
+from a clean clone with an empty HOME at commit 099aaf7, beside a sign-off run.
 
 Other targets:
 
@@ -146,7 +148,9 @@ are therefore those of 5109263. Later commits add the ECO and leave every input 
 was, and run R6 rebuilt the same layout from them.
 
 Release 1.0 (commit 814f1d8, run R4) was not signed off: one slew pin at the tile. Chip integration
-takes release 1.1 with the notes in doc/integration.rst. Release 1.2 is not yet released (Open items).
+takes release 1.1 with the notes in doc/integration.rst. Release 1.2 is commit 099aaf7, whose ECO level
+passed `signoff run --release` in run R7; it is not yet released, because one `make signoff` from an
+empty build folder through every level is still to run (Open items).
 
 ## Open items
 
@@ -169,7 +173,9 @@ Release 1.2 (functional ECO 1) is open:
   counter, overflow drops and engine-verdict lock losses unswept (runs/eco1_r6.rst, Tests).
 - Mutant 28 (rtl/syndrome_queue.sv, line 218, phy 3's late flag for pooled records) survives the
   patched bench, which release 1.1's bench caught in its rx_cut run. The mutants check passes its bars
-  (29 of 30), but the mutant still needs a test of its own (runs/eco1_r7.rst).
+  (29 of 30), but the mutant still needs a test of its own (runs/eco1_r7.rst). A sweep of late
+  records in the rx_cut run that catches it has been written but not yet run through sign-off, so it is
+  not in the repository.
 - The released bench drives the tile's resets and register port from tasks of an initial block, which
   Verilator 5.046 runs as blocking assignments, so the edge at which the tile takes them depends on the
   build. The patched bench delays them by 1 ps, and the released bench is unchanged (runs/eco1_r7.rst).
