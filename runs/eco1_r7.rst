@@ -60,6 +60,11 @@ old nets whose loads lie further west:
 
 .. image:: images/fec_tile_eco1_added_r7.png
 
+The whole ECO'd tile after its route check, drawn by flow/layout_image.tcl in the ECO's folder without
+the supply straps and scaled to 1000 pixels:
+
+.. image:: images/fec_tile_eco1_routed_r7.png
+
 Sign-off
 --------
 
