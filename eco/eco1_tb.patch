@@ -1,5 +1,5 @@
 diff --git a/tb/fec_tile_tb.sv b/tb/fec_tile_tb.sv
-index ecbb060..e3ae4c2 100644
+index ecbb060..ee9e7cb 100644
 --- a/tb/fec_tile_tb.sv
 +++ b/tb/fec_tile_tb.sv
 @@ -14,6 +14,7 @@ module fec_tile_tb;
@@ -340,7 +340,143 @@ index ecbb060..e3ae4c2 100644
        tx_strict[i] = 1;
        mon_clear[i] = 1;
      end
-@@ -2805,17 +2911,286 @@ module fec_tile_tb;
+@@ -2687,7 +2793,33 @@ module fec_tile_tb;
+   localparam int FILL_STOPS [4] = '{50, 49, 51, 50};
+   localparam logic [7:0] FILL_LATE_PHYS = 8'h1C;
+ 
+-  task automatic late_fill();
++  // The same over three sets of late phys around phy 3, three stop lengths and three fill lengths, so
++  // that late records also reach the last free pool entries. A late drop there must change no other
++  // phy's verdicts or counts.
++  localparam logic [7:0] SWEEP_LATE_PHYS [3] = '{8'h1C, 8'h38, 8'h0E};
++  localparam int SWEEP_STOPS [3] = '{49, 50, 51};
++  localparam int SWEEP_CODEWORDS [3] = '{8, 10, 12};
++
++  typedef struct {
++    logic [7:0] late;
++    int stop;
++    int codewords;
++  } fill_trial_t;
++
++  task automatic stop_late_phys(input logic [7:0] late, input int trial, input int stop);
++    fork
++      if (late[0]) stop_after_tag(0, 4000 + 10 * trial + 0, stop);
++      if (late[1]) stop_after_tag(1, 4000 + 10 * trial + 1, stop);
++      if (late[2]) stop_after_tag(2, 4000 + 10 * trial + 2, stop);
++      if (late[3]) stop_after_tag(3, 4000 + 10 * trial + 3, stop);
++      if (late[4]) stop_after_tag(4, 4000 + 10 * trial + 4, stop);
++      if (late[5]) stop_after_tag(5, 4000 + 10 * trial + 5, stop);
++      if (late[6]) stop_after_tag(6, 4000 + 10 * trial + 6, stop);
++      if (late[7]) stop_after_tag(7, 4000 + 10 * trial + 7, stop);
++    join
++  endtask
++
++  task automatic late_fill(input fill_trial_t trials [$], input string what);
+     int worst [5] = '{0, 0, 100, 0, 0};
+     pair_t pair;
+     logic [31:0] value;
+@@ -2705,12 +2837,12 @@ module fec_tile_tb;
+     end
+     drops_allowed = 1;
+ 
+-    for (int trial = 0; trial < 4; trial++) begin
++    foreach (trials[trial]) begin
+       for (int i = 0; i < 8; i++) rx_disrupt(i, 600);
+       wait_cycles(60);
+       for (int i = 1; i < 8; i++) align_stream(0, i);
+       for (int i = 0; i < 8; i++) begin
+-        if (FILL_LATE_PHYS[i]) begin
++        if (trials[trial].late[i]) begin
+           make_codeword(i, 0, 1, 0, pair.a, pair.b);
+           pair.a = xor_symbol(pair.a, 5, rand_symbol(i));
+           pair.b = xor_symbol(pair.b, 9, rand_symbol(i));
+@@ -2719,30 +2851,27 @@ module fec_tile_tb;
+           pair.tag = 4000 + 10 * trial + i;
+           gen_queue[i].push_back(pair);
+         end else begin
+-          queue_generator(i, FILL_CODEWORDS, worst, gen_codewords[i] + 2, 0);
++          queue_generator(i, trials[trial].codewords, worst, gen_codewords[i] + 2, 0);
+         end
+       end
+-      fork
+-        stop_after_tag(2, 4000 + 10 * trial + 2, FILL_STOPS[trial]);
+-        stop_after_tag(3, 4000 + 10 * trial + 3, FILL_STOPS[trial]);
+-        stop_after_tag(4, 4000 + 10 * trial + 4, FILL_STOPS[trial]);
+-      join
++      stop_late_phys(trials[trial].late, trial, trials[trial].stop);
+ 
+       start = cycle;
+       do begin
+         @(posedge core_clk);
+         waiting = 0;
+-        for (int i = 2; i <= 4; i++) if (watch_status[i] == 3'b100) waiting = 1;
++        for (int i = 0; i < 8; i++) if (trials[trial].late[i] && watch_status[i] == 3'b100) waiting = 1;
+       end while (waiting && cycle - start < 600);
+-      for (int i = 2; i <= 4; i++) begin
++      for (int i = 0; i < 8; i++) begin
++        if (!trials[trial].late[i]) continue;
+         if (watch_status[i] == {1'b0, CORRECTED}) late_corrected++;
+         else if (watch_status[i] == {1'b0, UNCORRECTABLE}) late_dropped++;
+-        else fail($sformatf("phy %0d: late codeword in a filling pool left %s", i,
++        else fail($sformatf("%s: phy %0d: late codeword in a filling pool left %s", what, i,
+                             watch_status[i] == 3'b100 ? "never" : $sformatf("with status %02b", watch_status[i][1:0])));
+       end
+       wait_cycles(200);
+     end
+-    wait_drained(8'hFF, 4000, "rx_cut late fill");
++    wait_drained(8'hFF, 4000, $sformatf("rx_cut %s", what));
+     drops_allowed = 0;
+ 
+     // counters against link_rx
+@@ -2750,23 +2879,23 @@ module fec_tile_tb;
+       int shown = n_drop_certain[i] - dropped_before[i];
+       reg_read(counter_addr(i, UNCORRECTABLE_CODEWORDS), value);
+       if (value != earlier[i][UNCORRECTABLE_CODEWORDS])
+-        fail($sformatf("phy %0d: %0d uncorrectable verdicts while the pool filled, every codeword had at most two errors",
+-                       i, value - earlier[i][UNCORRECTABLE_CODEWORDS]));
++        fail($sformatf("%s: phy %0d: %0d uncorrectable verdicts while the pool filled, every codeword had at most two errors",
++                       what, i, value - earlier[i][UNCORRECTABLE_CODEWORDS]));
+       reg_read(counter_addr(i, QUEUE_DROPS), value);
+       if (value - earlier[i][QUEUE_DROPS] != shown)
+-        fail($sformatf("phy %0d: %0d queue drops counted while the pool filled, %0d codewords left uncorrectable",
+-                       i, value - earlier[i][QUEUE_DROPS], shown));
++        fail($sformatf("%s: phy %0d: %0d queue drops counted while the pool filled, %0d codewords left uncorrectable",
++                       what, i, value - earlier[i][QUEUE_DROPS], shown));
+       drops_min[i] += shown;
+       drops_max[i] += shown;
+       lone_allowance[i] += shown;
+       drops_seen += shown;
+       reg_read(counter_addr(i, LOCK_LOSSES), value);
+-      if (value != earlier[i][LOCK_LOSSES]) fail($sformatf("phy %0d: lock lost while the pool filled", i));
++      if (value != earlier[i][LOCK_LOSSES]) fail($sformatf("%s: phy %0d: lock lost while the pool filled", what, i));
+     end
+-    $display("rx_cut: late arrivals in a filling pool, %0d corrected and %0d dropped late, %0d queue drops in all",
+-             late_corrected, late_dropped, drops_seen);
++    $display("rx_cut: %s, late arrivals in a filling pool, %0d corrected and %0d dropped late, %0d queue drops in all",
++             what, late_corrected, late_dropped, drops_seen);
+     if (late_dropped == 0 || late_corrected == 0)
+-      fail($sformatf("filling pool: %0d late arrivals corrected and %0d dropped, expected some of each", late_corrected, late_dropped));
++      fail($sformatf("%s: %0d late arrivals corrected and %0d dropped, expected some of each", what, late_corrected, late_dropped));
+   endtask
+ 
+   task automatic run_rx_cut();
+@@ -2800,22 +2929,301 @@ module fec_tile_tb;
+     join
+     for (int i = 0; i < 8; i++) deadline_pair(i, (i + 1) % 8);
+     late_burst();
+-    late_fill();
++    begin
++      fill_trial_t trials [$];
++      foreach (FILL_STOPS[t]) trials.push_back('{FILL_LATE_PHYS, FILL_STOPS[t], FILL_CODEWORDS});
++      late_fill(trials, "late fill");
++      trials.delete();
++      foreach (SWEEP_LATE_PHYS[m])
++        foreach (SWEEP_STOPS[s])
++          foreach (SWEEP_CODEWORDS[c])
++            trials.push_back('{SWEEP_LATE_PHYS[m], SWEEP_STOPS[s], SWEEP_CODEWORDS[c]});
++      late_fill(trials, "late sweep");
++    end
+     wait_drained(8'hFF, 4000, "rx_cut");
      check_counters(8'hFF, "rx_cut");
    endtask
  
@@ -629,7 +765,7 @@ index ecbb060..e3ae4c2 100644
      start_loopback("registers");
      reg_expect(ADDR_LOCK, 32'h0000FFFF, "LOCK");
  
-@@ -2830,6 +3205,14 @@ module fec_tile_tb;
+@@ -2830,6 +3238,14 @@ module fec_tile_tb;
      end
      reg_expect(ADDR_ENABLE, ENABLE_RESET, "ENABLE after unmapped writes");
      reg_expect(ADDR_ID, ID_VALUE, "ID after unmapped writes");
@@ -644,7 +780,7 @@ index ecbb060..e3ae4c2 100644
      write_enable(8'h5A, 8'hC3);
      reg_expect(ADDR_ENABLE, 32'h0000C35A, "ENABLE read back");
      write_enable(8'hFF, 8'hFF);
-@@ -2869,6 +3252,129 @@ module fec_tile_tb;
+@@ -2869,6 +3285,129 @@ module fec_tile_tb;
      n_symbols[0] = 0;
      check_counters(8'hFF, "registers");
  
@@ -774,7 +910,7 @@ index ecbb060..e3ae4c2 100644
      // a request raised during a mgmt reset waits for the end of the reset
      @(posedge mgmt_clk);
      mgmt_rst_n <= 1'b0;
-@@ -2883,6 +3389,7 @@ module fec_tile_tb;
+@@ -2883,6 +3422,7 @@ module fec_tile_tb;
      join
      if (value != ID_VALUE) fail($sformatf("request held over a mgmt reset reads 0x%08x", value));
      if (reg_ack_cycle < release_cycle) fail("request acknowledged during a mgmt reset");
@@ -782,7 +918,7 @@ index ecbb060..e3ae4c2 100644
  
      // and during a core reset
      @(posedge core_clk);
-@@ -2900,7 +3407,10 @@ module fec_tile_tb;
+@@ -2900,7 +3440,10 @@ module fec_tile_tb;
      join
      if (value != ENABLE_RESET) fail($sformatf("request held over a core reset reads ENABLE 0x%08x", value));
      if (reg_ack_cycle < release_cycle) fail("request acknowledged during a core reset");
@@ -793,7 +929,7 @@ index ecbb060..e3ae4c2 100644
    endtask
  
    // Every variable of the bench is set here, since a gate-level run starts them at random.
-@@ -2916,6 +3426,13 @@ module fec_tile_tb;
+@@ -2916,6 +3459,13 @@ module fec_tile_tb;
      band_high = -1;
      band_count = 0;
      reg_ack_cycle = 0;
@@ -807,7 +943,7 @@ index ecbb060..e3ae4c2 100644
      deadline_busy = 0;
      for (int i = 0; i < 8; i++) begin
        tx_sent_ptr[i] = 0;
-@@ -2960,6 +3477,7 @@ module fec_tile_tb;
+@@ -2960,6 +3510,7 @@ module fec_tile_tb;
        drops_max[i] = 0;
        watch_index[i] = -1;
        watch_status[i] = 3'b100;
