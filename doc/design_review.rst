@@ -159,8 +159,11 @@ specification. Rows E1 to E10 are the result. Each fix is in the interface speci
        increment, and the counter becomes the increment, also when saturated.
      - Bench run registers, collision sweeps on phys 0 to 4 (corrected codewords, corrected symbols with
        +2, uncorrectable, late drop, lock loss). Every read returns 0 or the increment, and the returned
-       value and the rest equal the increment. The saturated case is proved instead, from any register
-       state and for two counters (make eco1-checks).
+       value and the rest equal the increment. On the register block alone (make eco1-checks), for all
+       40 counters from any register state: a clearing read returns the value and leaves exactly the
+       increment, also at and one below saturation, and a plain read leaves the saturating sum. Each case
+       is reached with every increment that the counter's kind can take (up to +3 for corrected symbols
+       and queue drops, +2 for uncorrectable codewords).
    * - E4
      - The access cycle is only known to lie between reg_req rising and reg_ack rising, so a test cannot say
        in which period an event near the read falls.

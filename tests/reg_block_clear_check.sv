@@ -1,4 +1,4 @@
-// Clearing reads of one counter of the register block, each case checked over one core cycle.
+// Reads and clearing reads of one counter of the register block, each checked over one core cycle.
 module reg_block_clear_check
   import fec_pkg::*;
 #(
@@ -24,6 +24,10 @@ module reg_block_clear_check
   input  logic                  result_uncorrectable,
   input  logic [1:0]            result_count,
   input  logic [PHYS-1:0][1:0]  drop_count,
+  output logic                  clear_case,
+  output logic                  clear_kept,
+  output logic                  read_case,
+  output logic                  read_kept,
   output logic                  saturated_clear_case,
   output logic                  saturated_clear_kept,
   output logic                  nearly_saturated_clear_case,
@@ -42,8 +46,8 @@ module reg_block_clear_check
   reg_block unit (.*);
 
   // ACCESS CYCLE
-  // The solver starts the block from a free state. These copies hold that first cycle's values
-  // in the second, where each case is checked against the block's registers.
+  // These copies hold the access cycle's values for one cycle, in which each case is checked
+  // against the block's registers.
   logic        access_read;
   logic        access_clear_on_read;
   logic [9:0]  access_address;
@@ -68,6 +72,15 @@ module reg_block_clear_check
   assign response_next = unit.response_data;
   assign sum = {1'b0, access_value} + 33'(access_increment);
   assign saturated_sum = sum[32] ? '1 : sum[31:0];
+
+  // CLEARING READ
+  assign clear_case = access_read && access_clear_on_read && access_address == 10'(ADDRESS);
+  assign clear_kept = !clear_case
+                    || (response_next == access_value && counter_next == 32'(access_increment));
+
+  // PLAIN READ
+  assign read_case = access_read && !access_clear_on_read && access_address == 10'(ADDRESS);
+  assign read_kept = !read_case || (response_next == access_value && counter_next == saturated_sum);
 
   // SATURATED COUNTER, CLEARING READ
   assign saturated_clear_case = access_read && access_clear_on_read && access_address == 10'(ADDRESS)

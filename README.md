@@ -118,7 +118,7 @@ Other targets:
 | `make route-fec_phy`, `make gds-fec_tile`, ... | a level through a stage; stages rerun only when the content of an input changes |
 | `make signoff` | every level to GDS and the ECO, then `signoff run` on fec_phy, fec_tile and fec_tile_eco1 in turn, `make own-checks` and `make views` |
 | `make eco1` | the ECO on the routed tile: the patched copy's synthesis, the derived plan, its layout and GDS in build/fec_tile_eco1 |
-| `make eco1-bench`, `make eco1-checks` | the patched bench on the patched copy, and the proofs of a clearing read of a saturated counter |
+| `make eco1-bench`, `make eco1-checks` | the patched bench on the patched copy, and the proofs of plain and clearing reads on all 40 counters of the patched register block |
 | `make views` | the hand-off views of both levels and of the ECO'd tile in build/views (below) |
 | `make own-checks` | our own sign-off scripts on every routed level; summary in build/own/summary.txt |
 | `make coverage` | `signoff run --only coverage` at both levels |
