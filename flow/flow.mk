@@ -306,17 +306,28 @@ ci-flow: build/fec_phy/5_global_place.odb
 	  | tee build/fec_phy/logs/ci_check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 # SIGN-OFF
-# Every level to GDS and the ECO on the tile, then the partition's run ahead of the others, which
-# need its verdict, and then the tile's and the ECO's. Those two go one after the other, because one
-# step of a tile's run reached 25 GB in run R7, where three such runs at once ran out of memory. Our
-# own checks and the views follow on every level. Everything runs whatever a run gives, and the target
-# fails at the end if a run failed (an open one, whose misses stand in signoff/pending, counts as
-# passed) or a check did.
+# Every level runs with --release against its figures in runs/signoff.csv. The partition's run starts
+# in the background once its GDS is written, beside the tile's layout and the ECO, because the tile's
+# and the ECO's runs need its verdict. Those two go one after the other, because one step of a tile's
+# run reached 25 GB in run R7, where three such runs at once ran out of memory. Our own checks and the
+# views follow on every level. Everything runs whatever a run gives, and the target fails at the end if
+# a layout, a run or a check failed.
+SIGNOFF_FLAGS ?= --release
+
 .PHONY: signoff
-signoff: build/fec_phy/final.gds build/fec_tile/final.gds build/fec_phy/1_synth.v build/fec_tile/1_synth.v eco1
-	$(SIGNOFF) run signoff/fec_phy.toml; phy=$$?; \
-	$(SIGNOFF) run signoff/fec_tile.toml; tile=$$?; \
-	$(SIGNOFF) run signoff/fec_tile_eco1.toml; eco=$$?; \
+signoff:
+	$(SUBMAKE) build/fec_phy/final.gds build/fec_phy/1_synth.v
+	mkdir -p build/signoff
+	rm -f build/signoff/fec_phy.status
+	( $(SIGNOFF) run signoff/fec_phy.toml $(SIGNOFF_FLAGS) > build/signoff/fec_phy.log 2>&1; \
+	  echo $$? > build/signoff/fec_phy.status ) & \
+	$(SUBMAKE) build/fec_tile/final.gds build/fec_tile/1_synth.v eco1; layout=$$?; \
+	wait; \
+	cat build/signoff/fec_phy.log; \
+	phy=$$(cat build/signoff/fec_phy.status 2>/dev/null || echo 1); \
+	if [ $$layout -ne 0 ]; then echo "signoff: the tile's layout or the ECO failed"; exit 1; fi; \
+	$(SIGNOFF) run signoff/fec_tile.toml $(SIGNOFF_FLAGS); tile=$$?; \
+	$(SIGNOFF) run signoff/fec_tile_eco1.toml $(SIGNOFF_FLAGS); eco=$$?; \
 	$(SUBMAKE) own-checks; own=$$?; \
 	$(SUBMAKE) views; views=$$?; \
 	echo "signoff: fec_phy $$phy, fec_tile $$tile, fec_tile_eco1 $$eco, own checks $$own, views $$views"; \
