@@ -46,3 +46,11 @@ puts "[llength $added] added cells, in the area $area um"
 # Wires hidden, so that the cells show.
 save_image -area $area -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE)
+
+# WHOLE TILE
+# The whole die at 1,000 pixels, with the signal and clock wires and without the supply straps. The flow's
+# layout_image.tcl at its finer grain failed to write this picture (GUI-0078) in run R8.
+set die [$block getDieArea]
+set whole [list 0 0 [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}]]
+save_image -area $whole -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal true} -display_option {Nets/Clock true} [file rootname $::env(PICTURE)]_whole.png
