@@ -327,7 +327,7 @@ figure. Each run has its own record in this folder.
      - ECO incremental route 3,252 to 0 in seven passes
      - see eco1_r6.rst
      - eco1_r6.rst
-   * - R7, release 1.2
+   * - R7
      - 86d4aee
      - fec_tile_eco1
      - the ECO's stages again on R6's build (release 1.1's stages up to date): the same plan, 161 cells
@@ -341,3 +341,18 @@ figure. Each run has its own record in this folder.
      - ECO incremental route 2,632 to 0 in five passes; sign-off drc passed
      - 8,864.2 (sign-off)
      - eco1_r7.rst
+   * - R8, release 1.2
+     - 2583843
+     - all three levels
+     - one ``make signoff`` from an empty build folder (started at 338fc6e, restarted at 2583843 after the
+       tile's detailed route with every stage up to date): release 1.1's levels equal R6's DEF and
+       netlists, the ECO's plan equals R7's, and ``signoff run --release`` passes at fec_phy, fec_tile and
+       fec_tile_eco1. The ECO's route differed from R7's from the same inputs, and the swap stage made 7
+       swaps and undid one
+     - +10.3 at the ECO level (sign-off; -28.3 before the swaps), +17.5 at fec_tile, +34.7 at fec_phy
+     - 0
+     - +7.8 at the ECO level (sign-off, FF)
+     - 0
+     - ECO incremental route 2,706 to 0 in five passes; sign-off drc passed at every level
+     - 8,864.2 (sign-off, ECO level)
+     - eco1_r8.rst

@@ -12,19 +12,19 @@ findings with the tests that cover them are in doc/design_review.rst. Runs are r
 
 ## Status
 
-**Release 1.2 (functional ECO 1, the CONTROL register with its clearing read) is signed off at the
-ECO level, at commit 099aaf7, but not yet released: one `make signoff` from an empty build folder is
-still to run.** The change is specified (doc/interface.rst, section Clear on read), reviewed
-(doc/design_review.rst, rows E1 to E10), held as patches in eco/, tested by the patched bench in CI,
-and proved on the register block. The ECO's stages derive a patch that ABC proves equal to the patched
-RTL's register block, place and route it on release 1.1's routed tile, and repair the extracted layout
-by threshold-voltage swaps alone (runs/eco1_r7.rst). In run R7 (layout at commit 6ebead4, sign-off at
-86d4aee with the record of 099aaf7), `signoff run signoff/fec_tile_eco1.toml` gave SIGNOFF PASS with
-`--record` and again with `--release`: frozen (ports, pins, pin order, outline, clock tree,
-placement), equiv, setup +12.6 ps at SS, hold +7.4 ps at FF, DRC, LVS, the patched bench on RTL and
-netlists, mutants, power and IR. The ECO added 335 cells (the plan's 314 and 21 repair buffers), removed 161 and rerouted
-949 nets. Every own script passes on the ECO'd tile (flat timing, clock insertion, offsets, hold
-buffers, SLVT share, scan shift through 84 chains and the burst runs), and its 11 views were written.
+**Release 1.2 (functional ECO 1, the CONTROL register with its clearing read) is commit 2583843, signed
+off.** In run R8 one `make signoff` built every level from an empty build folder, release 1.1's two
+levels and the ECO on its routed tile, and `signoff run --release` gave SIGNOFF PASS at fec_phy,
+fec_tile and fec_tile_eco1 (runs/eco1_r8.rst). Our own scripts passed 20 of 20 on the three levels, and
+33 views were written. The change is specified (doc/interface.rst, section Clear on read), reviewed
+(doc/design_review.rst, rows E1 to E10), held as patches in eco/, tested by the patched bench in CI, and
+proved on all 40 counters of the register block. The ECO's stages derive a patch that ABC proves equal
+to the patched RTL's register block, place and route it on release 1.1's routed tile, and repair the
+extracted layout by threshold-voltage swaps alone (runs/eco1_r7.rst, runs/eco1_r8.rst). At the ECO level
+in run R8: frozen (ports, pins, pin order, outline, clock tree, placement), equiv, setup +10.3 ps at SS,
+hold +7.8 ps at FF, DRC, LVS, the patched bench on RTL and netlists, mutants 30 of 30 and 19 of 20,
+power and IR. The ECO added 335 cells (the plan's 314 and 21 repair buffers), removed 161 and rerouted
+970 nets.
 
 **Release 1.1 (below) is signed off at both levels**: in run R5 `signoff run` gave SIGNOFF PASS on
 fec_phy and on fec_tile, also under `--release`, and every own script passes (13 of 13 on the flow's
@@ -105,8 +105,8 @@ It checks the reference model and its generated vectors, runs the unit benches, 
 `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` at both levels, the
 patched bench of the ECO on its patched copy (`make eco1-bench`) and the ECO's proofs on the patched
 register block (`make eco1-checks`), the mutant checks, the partition's flow through global placement
-with its constraint and floorplan checks, and `signoff run --early` at both levels. It took 26 minutes
-from a clean clone with an empty HOME at commit 099aaf7, beside a sign-off run.
+with its constraint and floorplan checks, and `signoff run --early` at both levels. It took 23 minutes
+from a clean clone with an empty HOME at commit 0e71a33, beside a sign-off run's own scripts.
 
 Other targets:
 
@@ -147,35 +147,36 @@ bytes again, and the tile's added the hold repair into the partitions' scan inpu
 are therefore those of 5109263. Later commits add the ECO and leave every input of those stages as it
 was, and run R6 rebuilt the same layout from them.
 
+**Release 1.2 is commit 2583843, signed off.** Run R8 started `make signoff` at commit 338fc6e in an
+empty build folder, stopped it during the tile's ECO stage once the tile's detailed route had finished,
+and started it again at 2583843, whose only change to the flow is the sign-off recipe. Every finished
+stage was up to date by the content of its inputs, so every stage and every sign-off run had the inputs
+of 2583843. The DEF files and netlists of release 1.1's partition and tile equal run R6's byte for
+byte. Later commits change the records, the ECO's picture script and the register block's proofs,
+which no stage and no sign-off run reads.
+
 Release 1.0 (commit 814f1d8, run R4) was not signed off: one slew pin at the tile. Chip integration
-takes release 1.1 with the notes in doc/integration.rst. Release 1.2 is commit 099aaf7, whose ECO level
-passed `signoff run --release` in run R7; it is not yet released, because one `make signoff` from an
-empty build folder through every level is still to run (Open items).
+takes release 1.1 or release 1.2 with the notes in doc/integration.rst.
 
 ## Open items
 
 Release 1.1: no sign-off item is open, and signoff/pending is empty.
 
-Release 1.2 (functional ECO 1) is open:
+Release 1.2: no sign-off item is open. These weaknesses stand:
 
-- No single `make signoff` has yet run through every level from an empty build folder. Run R6 rebuilt
-  release 1.1 from an empty folder (the same layout as R5) and run R7 ran the ECO's stages and its
-  sign-off in that folder, where release 1.1's stages were up to date by the content of their inputs.
-  A `make signoff` started in run R7 ran out of memory with three tile-size sign-off runs at once, and
-  the target now runs the tile's and the ECO's one after the other. Rebuilding everything takes about
-  six hours.
+- The ECO's incremental detailed route did not repeat exactly. From inputs that were the same to the
+  byte, runs R7 and R8 gave different routes (3,246 and 3,210 markers after the first pass), and the
+  swap stage then ended at +12.6 and +10.3 ps. The records hold within their bars, but a rebuild is not
+  the same layout to the byte (runs/eco1_r8.rst).
 - The CONTROL flop is not a scan flop and stands on no chain, so the chains keep release 1.1's lengths.
   A stitched flop would change one chain's length and the tester's expected data.
 - The derived patch adds 314 cells for a change that a hand edit would make in a few dozen, because the
   synthesized register block differs from the old one in many small ways. The proof holds it to the
   patched RTL, and a metal-only version would need spares of those kinds.
 - The patched bench leaves a clearing read against a +2 increment of the uncorrectable or drop
-  counter, overflow drops and engine-verdict lock losses unswept (runs/eco1_r6.rst, Tests).
-- Mutant 28 (rtl/syndrome_queue.sv, line 218, phy 3's late flag for pooled records) survives the
-  patched bench, which release 1.1's bench caught in its rx_cut run. The mutants check passes its bars
-  (29 of 30), but the mutant still needs a test of its own (runs/eco1_r7.rst). A sweep of late
-  records in the rx_cut run that catches it has been written but not yet run through sign-off, so it is
-  not in the repository.
+  counter, overflow drops and engine-verdict lock losses unswept (runs/eco1_r6.rst, Tests). The
+  register block's proofs cover every increment of every counter (`make eco1-checks`), but not the
+  tile's logic that produces those events.
 - The released bench drives the tile's resets and register port from tasks of an initial block, which
   Verilator 5.046 runs as blocking assignments, so the edge at which the tile takes them depends on the
   build. The patched bench delays them by 1 ps, and the released bench is unchanged (runs/eco1_r7.rst).
