@@ -9,11 +9,18 @@ ECO1_VIEWS := build/views/fec_tile_eco1
 
 .PHONY: eco1-sources eco1-bench eco1-root eco1 eco1-plan
 
+# The copy is made beside the old one and replaces it only when its content differs, so that another
+# make in the same checkout never rewrites the sources under a running bench or sign-off (run R8).
 eco1-sources:
-	rm -rf $(ECO1)/src
-	mkdir -p $(ECO1)/src
-	cp -r rtl tb $(ECO1)/src/
-	for patch in $(eco1_patches); do patch -s -p1 -d $(ECO1)/src < $$patch || exit 1; done
+	rm -rf $(ECO1)/src.next
+	mkdir -p $(ECO1)/src.next
+	cp -r rtl tb $(ECO1)/src.next/
+	for patch in $(eco1_patches); do patch -s -p1 -d $(ECO1)/src.next < $$patch || exit 1; done
+	if diff -r -q $(ECO1)/src $(ECO1)/src.next > /dev/null 2>&1; then \
+	  rm -rf $(ECO1)/src.next; \
+	else \
+	  rm -rf $(ECO1)/src && mv $(ECO1)/src.next $(ECO1)/src; \
+	fi
 
 eco1-bench: eco1-sources
 	$(SIGNOFF) run signoff/fec_tile_eco1.toml --only design,bench --out build/signoff/fec_tile_eco1.bench
