@@ -116,12 +116,15 @@ eco1: $(ECO1)/final.gds $(ECO1)/1_synth.v
 # PICTURE
 # The region of the added cells, highlighted, and the whole tile, for the run record. The highlight
 # needs the GUI, which runs offscreen.
+eco1_whole_picture := $(ECO1)/fec_tile_eco1_added_whole.png
+
 $(ECO1)/fec_tile_eco1_added.png: FORCE eco1-root $(ECO1)/12_route_check.odb $(ECO1)/start_cells.txt \
                                  flow/eco1_image.tcl
-	@flow/stage.sh $(ECO1)/stamps/image_added $(ECO1)/logs/image_added.log "$@ $(ECO1)/fec_tile_eco1_added_whole.png" \
+	@flow/stage.sh $(ECO1)/stamps/image_added $(ECO1)/logs/image_added.log "$@ $(eco1_whole_picture)" \
 	  "$(filter-out FORCE eco1-root,$^)" "" -- \
 	  bash -c 'cd $(eco1_root) && env QT_QPA_PLATFORM=offscreen LEVEL=fec_tile STAGE=12_route_check \
-	    START_CELLS=$(CURDIR)/$(ECO1)/start_cells.txt PICTURE=$(CURDIR)/$@ $(OPENROAD) -gui -no_init -exit flow/eco1_image.tcl'
+	    START_CELLS=$(CURDIR)/$(ECO1)/start_cells.txt PICTURE=$(CURDIR)/$@ \
+	    WHOLE_PICTURE=$(CURDIR)/$(eco1_whole_picture) $(OPENROAD) -gui -no_init -exit flow/eco1_image.tcl'
 
 .PHONY: eco1-image
 eco1-image: $(ECO1)/fec_tile_eco1_added.png

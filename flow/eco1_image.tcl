@@ -51,6 +51,7 @@ save_image -area $area -width 1200 -display_option {Nets/Power false} -display_o
 # The whole die at 1,000 pixels, with the signal and clock wires and without the supply straps. The flow's
 # layout_image.tcl at its finer grain failed to write this picture (GUI-0078) in run R8.
 set die [$block getDieArea]
-set whole [list 0 0 [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}]]
+set whole [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+  [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
 save_image -area $whole -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal true} -display_option {Nets/Clock true} [file rootname $::env(PICTURE)]_whole.png
+  -display_option {Nets/Signal true} -display_option {Nets/Clock true} $::env(WHOLE_PICTURE)

@@ -132,5 +132,8 @@ Not as planned
   prerequisites copied and patched the ECO's sources again (build/fec_tile_eco1/src, 07:55), while the
   run had read them between 07:43 and 07:51 and its rtl check read them again at about 07:57. The copy is
   the same to the byte, and no check failed. The picture was then made by running the script alone.
+  ``make eco1-sources`` now makes its copy beside the old one and replaces it only when the content
+  differs. Run again on R8's build, ``make eco1-image`` left the sources untouched and drew both
+  pictures again, equal to the committed ones byte for byte.
 - ``flow/layout_image.tcl`` failed to write the whole ECO'd tile at its finer grain (GUI-0078, three
   tries), though it wrote run R7's. ``flow/eco1_image.tcl`` now also draws the whole tile, at 1,000 pixels.
