@@ -152,8 +152,9 @@ empty build folder, stopped it during the tile's ECO stage once the tile's detai
 and started it again at 2583843, whose only change to the flow is the sign-off recipe. Every finished
 stage was up to date by the content of its inputs, so every stage and every sign-off run had the inputs
 of 2583843. The DEF files and netlists of release 1.1's partition and tile equal run R6's byte for
-byte. Later commits change only the records and the ECO's picture script, which no stage and no
-sign-off run reads.
+byte. Later commits change the records, the ECO's picture target, and `make eco1-sources`, which
+now replaces its patched copy only when the content differs. No input of a stage or of a sign-off run
+changes its content.
 
 Release 1.0 (commit 814f1d8, run R4) was not signed off: one slew pin at the tile. Chip integration
 takes release 1.1 or release 1.2 with the notes in doc/integration.rst.
