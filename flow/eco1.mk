@@ -92,7 +92,8 @@ $(ECO1)/11_eco.odb: FORCE eco1-root $(ECO1)/11_eco_route.odb flow/eco1_repair.tc
                     flow/extract.tcl $(common_fec_tile)
 	$(call eco1_stage,flow/eco1_repair.tcl,11_eco)
 
-$(ECO1)/12_route_check.odb: FORCE eco1-root $(ECO1)/11_eco.odb flow/route_check.tcl $(common_fec_tile)
+$(ECO1)/12_route_check.odb: FORCE eco1-root $(ECO1)/11_eco.odb flow/route_check.tcl flow/eco_procs.tcl \
+                           $(common_fec_tile)
 	$(call eco1_stage,flow/route_check.tcl,12_route_check)
 
 $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef &: FORCE eco1-root $(ECO1)/12_route_check.odb flow/final.tcl \

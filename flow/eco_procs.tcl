@@ -142,6 +142,37 @@ proc route_in_detail {name attempts args} {
   }
 }
 
+# The detailed route of an ECO or a repair, on a layout read back. The router checks a routed net's
+# non-default rule against the supply rails, which its first route does not, so every via of a clock
+# trunk beside a rail becomes a marker once the layout is read back: the rules come off the nets for
+# this route and go back on after it. The route's error, once every attempt of route_in_detail is
+# spent, comes after the rules are back. Returns the router's own count of markers at its end.
+#
+# That count is not the layout's. On a layout read back the router keeps counting markers that the
+# written layout does not hold: in run R3b it stood at 2,274 from the fifth pass to the 64th, the route
+# check found none in both its grids and sign-off's DRC deck passed the GDS; in run R9 it stood at
+# 1,918 and then 1,924, among them 12 shorts on net12593, on which neither grid of the route check
+# found a marker. The route check (flow/route_check.tcl) therefore judges the written layout, and
+# sign-off's DRC deck the GDS.
+proc route_without_rules {name attempts args} {
+  global block
+  set rules [dict create]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      dict set rules [$net getName] [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  set failed [catch {route_in_detail $name $attempts {*}$args} message]
+  dict for {net_name rule} $rules {
+    [$block findNet $net_name] setNonDefaultRule $rule
+  }
+  if {$failed} {
+    error $message
+  }
+  return [route_markers $name]
+}
+
 # ELECTRICAL REPAIR ON EXTRACTED WIRES
 # repair_design judges every net on wire-load models once the extraction is loaded (EST-0027): in run
 # R3e it saw 29 slew misses where the extraction had 2, and put BUFx2s in the middle of 100 um wires,
@@ -340,4 +371,178 @@ proc partition_scan_clocks {} {
     dict set clocks "scan_in\[$chain\]" $clock
   }
   return $clocks
+}
+
+package require json
+
+# THRESHOLD-VOLTAGE REPAIR ON THE ROUTED DATABASE
+# The flavours of a cell share their outline and pins, so a swap keeps every place and every wire.
+# OpenROAD's repair_timing made the same swaps in run R6, but took the wires off the swapped cells'
+# nets (101 nets, failed by sign-off's parasitics check), and routing those nets again moved timing
+# by more than the swaps had gained. The swaps are therefore made on the database itself, one at a
+# time on the worst path, with timing read from the extracted wires after each. The reports are
+# named after the given prefix.
+
+# Every signal net's wire, to show that no swap takes one off.
+proc bare_nets {} {
+  global block
+  set bare [list]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend bare [$net getName]
+    }
+  }
+  return $bare
+}
+set bare_before [bare_nets]
+if {[llength $bare_before] > 0} {
+  error "ECO: [llength $bare_before] nets have no wires before the repair ([lrange $bare_before 0 4])"
+}
+
+# The next faster flavour of a master, or "" for SLVT and for cells without flavours.
+proc faster_master {master} {
+  set name [$master getName]
+  if {[regexp {^(.*_ASAP7_75t_)R$} $name -> stem]} {
+    set faster ${stem}L
+  } elseif {[regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} {
+    set faster ${stem}SL
+  } else {
+    return ""
+  }
+  set result [[ord::get_db] findMaster $faster]
+  if {$result eq "NULL"} {
+    return ""
+  }
+  return $result
+}
+
+# The worst setup path's endpoint, and its combinational cells as {instance delay}, largest delay first.
+# Flops, macros and the clock network keep their cells: the frozen clock tree and the launching flops
+# stay as released.
+proc worst_path_cells {prefix} {
+  global block
+  global level
+  set report_file build/$level/reports/${prefix}_worst_path.json
+  report_checks -path_delay max -group_path_count 1 -sort_by_slack -format json > $report_file
+  set file [open $report_file]
+  set text [read $file]
+  close $file
+  # The timer's warnings come ahead of the report in the same file.
+  set start [string first "\{\"checks\"" $text]
+  if {$start < 0} {
+    error "ECO: no path report in $report_file"
+  }
+  set report [json::json2dict [string range $text $start end]]
+  set paths [dict get $report checks]
+  if {[llength $paths] == 0} {
+    error "ECO: the timer reported no setup path"
+  }
+  set endpoint [dict get [lindex $paths 0] endpoint]
+  set points [dict get [lindex $paths 0] source_path]
+  set cells [list]
+  set previous ""
+  foreach point $points {
+    set inst_name [dict get $point instance]
+    set arrival [dict get $point arrival]
+    if {$inst_name ne "" && $previous ne "" && [lindex $previous 0] eq $inst_name} {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "ECO: the timer names a cell $inst_name that the database does not hold"
+      }
+      if {![[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"} {
+        lappend cells [list $inst [expr {$arrival - [lindex $previous 1]}]]
+      }
+    }
+    set previous [list $inst_name $arrival]
+  }
+  return [list $endpoint [lsort -real -decreasing -index 1 $cells]]
+}
+
+proc endpoint_slack {name} {
+  set pin [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+  return [get_property $pin slack_max]
+}
+
+# Swaps cells on the worst setup path to the next faster flavour until setup reaches the target, and
+# then the drivers of nets over the slew limit to SLVT. A swap that takes hold below the smaller of
+# its target and the starting hold, or does not help the path that it was made for, is undone.
+# Returns the number of swaps kept; the list goes to build/LEVEL/reports/PREFIX_swaps.txt.
+proc swap_repair {prefix setup_target hold_target swap_limit} {
+  global level block
+  set bare_before [bare_nets]
+  if {[llength $bare_before] > 0} {
+    error "ECO: [llength $bare_before] nets have no wires before the repair ([lrange $bare_before 0 4])"
+  }
+  set swapped [list]
+  set undone 0
+  set tried [dict create]
+  set worst_hold_start [worst_slack -min]
+  set hold_floor [expr {min($hold_target, $worst_hold_start)}]
+  while {[llength $swapped] < $swap_limit} {
+    set worst [worst_slack -max]
+    if {$worst >= $setup_target} break
+    set candidate ""
+    lassign [worst_path_cells $prefix] endpoint cells
+    foreach item $cells {
+      lassign $item inst delay
+      if {[dict exists $tried [$inst getName]]} continue
+      set faster [faster_master [$inst getMaster]]
+      if {$faster eq ""} continue
+      set candidate $inst
+      break
+    }
+    if {$candidate eq ""} {
+      puts "ECO: no cell on the worst path is left to swap"
+      break
+    }
+    set old [$candidate getMaster]
+    dict set tried [$candidate getName] 1
+    set endpoint_before [endpoint_slack $endpoint]
+    $candidate swapMaster $faster
+    set endpoint_after [endpoint_slack $endpoint]
+    set after_setup [worst_slack -max]
+    set after_hold [worst_slack -min]
+    if {$endpoint_after <= $endpoint_before || $after_setup < $worst || $after_hold < $hold_floor} {
+      $candidate swapMaster $old
+      incr undone
+    } else {
+      lappend swapped [list [$candidate getName] [$old getName] [$faster getName]]
+      dict unset tried [$candidate getName]
+    }
+  }
+
+  # Drivers of nets over the slew limit go to SLVT. In run R6 the route left 13 pins up to 3 ps over
+  # the limit of 320 ps, all on one net of the patch.
+  report_check_types -max_slew -violators > build/$level/reports/${prefix}_slew.rpt
+  set file [open build/$level/reports/${prefix}_slew.rpt]
+  set text [read $file]
+  close $file
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set old [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$old getName] -> stem]} continue
+    set fastest [[ord::get_db] findMaster ${stem}SL]
+    if {$fastest ne "NULL"} {
+      $inst swapMaster $fastest
+      lappend swapped [list [$inst getName] [$old getName] [$fastest getName]]
+    }
+  }
+  set file [open build/$level/reports/${prefix}_swaps.txt w]
+  foreach item $swapped {
+    puts $file [join $item "  "]
+  }
+  close $file
+  puts "ECO: final repair swapped the threshold voltage of [llength $swapped] cells and undid $undone swaps\
+    (build/$level/reports/${prefix}_swaps.txt)"
+  set bare_after [bare_nets]
+  if {[llength $bare_after] > 0} {
+    error "ECO: the swaps left [llength $bare_after] nets without wires ([lrange $bare_after 0 4])"
+  }
+  return [llength $swapped]
 }

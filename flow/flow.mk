@@ -137,7 +137,7 @@ build/%/11_eco.odb: FORCE build/%/10_detail_route.odb flow/eco.tcl flow/eco_proc
 # ROUTE CHECK
 # The router's checker afresh on the routed layout, as sign-off runs it, and the nets of every marker
 # routed again.
-build/%/12_route_check.odb: FORCE build/%/11_eco.odb flow/route_check.tcl $$(common_$$*)
+build/%/12_route_check.odb: FORCE build/%/11_eco.odb flow/route_check.tcl flow/eco_procs.tcl $$(common_$$*)
 	$(call run_stage,$*,flow/route_check.tcl,12_route_check)
 
 # FINAL VIEWS

@@ -4,6 +4,7 @@ read_db build/$level/11_eco.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir build/$level/reports
+source flow/eco_procs.tcl
 
 # SIGN-OFF'S CHECK
 # The router counted no marker on the partition, yet its checker, run afresh on the finished layout
@@ -88,21 +89,11 @@ for {set round 1} {1} {incr round} {
   }
   puts "Rerouting [llength $nets] nets"
 
-  # The router's own count on a layout read back can be far above this check's (4,113 at the tile in run
-  # R9, where this check found 6), and each pass then takes minutes. The passes are few, since this check
-  # decides and not the router. As in the ECO, the clock trunks' rules come off for this route and go
-  # back on after it, though in run R9 the router's count was the same without them.
-  set rules [dict create]
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      dict set rules [$net getName] [$net getNonDefaultRule]
-      $net setNonDefaultRule NULL
-    }
-  }
-  detailed_route -output_drc build/$level/reports/route_drc_repair_$round.rpt -verbose 1 -droute_end_iter 3
-  dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule $rule
-  }
+  # The router's own count on a layout read back is not the layout's (route_without_rules: 4,113 at
+  # the tile in run R9, where this check found 6), and each of its passes then took about 8 minutes.
+  # The route has two passes, the first of which routes the cleared nets, because this check judges
+  # the result. A pin without an access point clears its cell's nets and the route runs again.
+  route_without_rules repair_$round 3 -droute_end_iter 1
 }
 
 write_db build/$level/12_route_check.odb
