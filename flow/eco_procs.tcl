@@ -447,7 +447,7 @@ proc worst_path_cells {prefix} {
     set inst_name [dict get $point instance]
     set arrival [dict get $point arrival]
     if {$inst_name ne "" && $previous ne "" && [lindex $previous 0] eq $inst_name} {
-      set inst [$block findInst $inst_name]
+      set inst [timer_inst $inst_name]
       if {$inst eq "NULL"} {
         error "ECO: the timer names a cell $inst_name that the database does not hold"
       }
@@ -458,6 +458,27 @@ proc worst_path_cells {prefix} {
     set previous [list $inst_name $arrival]
   }
   return [list $endpoint [lsort -real -decreasing -index 1 $cells]]
+}
+
+# The database's cell, or cell pin, that the timer names, or NULL. The timer gives names without the
+# escapes that the database keeps in names from the hierarchy (g_column\[0\].u_tx_path/...).
+proc timer_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc timer_iterm {name} {
+  global block
+  set cut [string last / $name]
+  set inst [timer_inst [string range $name 0 [expr {$cut - 1}]]]
+  if {$cut < 0 || $inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$cut + 1}] end]]
 }
 
 proc endpoint_slack {name} {
@@ -520,8 +541,15 @@ proc swap_repair {prefix setup_target hold_target swap_limit} {
   set text [read $file]
   close $file
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[string first / $pin] < 0} {
+      puts "ECO: port $pin is over its slew limit; its driver is outside this level"
+      continue
+    }
+    set iterm [timer_iterm $pin]
+    if {$iterm eq "NULL"} {
+      error "ECO: the timer names a pin $pin that the database does not hold"
+    }
+    if {[$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
