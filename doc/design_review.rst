@@ -209,3 +209,42 @@ specification. Rows E1 to E10 are the result. Each fix is in the interface speci
      - clarification
      - One program must own the counter reads while CLEAR_ON_READ is 1.
      - none: a rule for the firmware, not the tile
+
+Supply grid and partition budgets
+---------------------------------
+
+After release 1.2, two targets were found to be checked more loosely than the requirements and the
+specification state. Rows G1 and G2 are the result. Each fix is in the specification (sections Power and
+IR drop, and Partition budgets), the flow and the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - G1
+     - The tile's grid added M8 and M9 straps over its M7 straps and put its supply pins on M9, and its
+       abstract blocked every layer from M1 to M9 over the whole core. ASAP7 has nine metal layers, so the
+       expander's top had no layer left to cross any of its six tiles (about 0.41 mm2 of die), and its
+       grid had to land on the tiles' M9 straps. The requirements route the top to M7.
+     - serious
+     - The tile's grid ends on its M7 straps, which are its supply pins, and the abstract blocks the
+       layers that the tile uses, M1 to M7. The tile's IR share of 2% is measured with its supplies fed
+       at those pins.
+     - Sign-off's routing item top_supply_layer (M7 at fec_tile and fec_tile_eco1, M6 at fec_phy) and its
+       IR check, run R10.
+   * - G2
+     - The partition's sign-off configuration gave every core port 376.5 ps outside and the SerDes ports
+       730 ps, looser than its SDC. A partition whose syn_kind path grew from 198 ps to 500 ps inside
+       passed its sign-off (376.5 + 500 + 30 = 906.5 ps), while with the tile's 679 ps flight the whole
+       path needs 679 + 500 + 30 = 1,209 ps, about 270 ps over the period.
+     - serious
+     - The partition's sign-off port budgets equal its SDC and the specification's Partition budgets
+       table, class by class: 560 ps for cfg\_, dec\_, txb_valid and txb_data, 376.5 ps for core_rst_n,
+       690 ps for syn\_, 600 ps for rxb\_, txb_ready and sts\_, 750 ps for the SerDes ports from the
+       clock at the pin, and 490 ps for scan.
+     - Sign-off's sdc items input_delay and output_delay at fec_phy, runs R9 and R10.

@@ -1044,6 +1044,8 @@ The static IR limit of 3% a rail is shared as 1% inside a partition and 2% at th
 the two levels add. The partition grid has M1 and M2 rails and M5 and M6 straps, with supply pins on M6. The
 top adds M7 straps over the whole tile, 0.544 um wide with each net every 10.8 um, which are its supply
 pins. The tile's supplies thus end on M7, its top routing layer, and the chip's grid reaches them from M8.
+With the supplies fed at those pins, release 1.3's tile drops 0.69% (VDD) and 0.93% (VSS) at the top in
+sign-off (run R10), within its 2%.
 
 Power comes from the testbench's workload run. Each SRAM counts at 1.5 mW. The tile's IR drop counts each
 partition at the power of that partition's own sign-off run on its workload, which the sign-off command
