@@ -9,11 +9,22 @@ over each partition. Received data runs north through each phy's column, from th
 partition to the link-layer pins above the column, and transmitted data runs south in the same column. The
 register port is on the east edge.
 
-These notes give what chip integration needs to place, connect and time the tile. The outline, the pin
-table, the tile's slack, IR drop and power come from run R5, which built release 1.1 from an empty build
-folder with ``make signoff``; every figure marked R2 comes from the first full pass of both levels and is
-not yet measured again. The ports and what is seen at them are specified in
+These notes give what chip integration needs to place, connect and time the tile, for release 1.3
+(commit d79fcd9). A figure marked R10 comes from run R10, which built release 1.3 and signed it off with
+``make signoff``; the outline and the pin table are the same in every release. Figures marked R5 come from
+run R5 (release 1.1) and those marked R2 from the first full pass of both levels, and were not measured
+again. The ports and what is seen at them are specified in
 the Granulite-FEC interface.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 on a new layout of the tile whose supply grid ends on M7: the supply pins are
+M7 straps, and the abstract leaves M8 and M9 free over the tile (The tile, Power pins). Its RTL, ports,
+pins, outline, registers and partition layout are those of release 1.2. Sign-off in run R10 (runs/grid_r10.rst):
+setup +11.8 ps at SS and hold +6.0 ps at FF with the functional ECO (+10.5 ps and +9.0 ps without it),
+static IR 0.69% (VDD) and 0.93% (VSS) fed at the M7 pins. Two of the project's own scripts fail on the ECO'd tile in run R10: core_clk skew 104.3 ps (limit 100 ps) and flat hold -0.4 ps at FF. The views of release 1.3 are the ECO'd
+tile's, build/views/fec_tile_eco1/, with the cell name fec_tile.
 
 Release 1.2
 ===========
@@ -39,7 +50,7 @@ The tile
    :header-rows: 1
 
    * - item
-     - value (run R5)
+     - value
    * - outline
      - 444.528 x 152.010 um (67,572.7 um2), from the DIEAREA of the routed tile's DEF
    * - partitions
@@ -49,29 +60,28 @@ The tile
    * - clock routing
      - M4 to M7 at the top, M4 to M6 inside the partitions
    * - supply grid
-     - M1 and M2 rails and M5 and M6 straps at both levels, and an M7 to M9 mesh over the whole tile
+     - M1 and M2 rails and M5 and M6 straps at both levels, and M7 straps over the whole tile
    * - signal pins
      - 3,362, on M5 (north and south), M4 (east) and M7 (scan_en on the south edge, the top's chains on
        the north edge)
    * - supply pins
-     - VDD and VSS on M9
+     - VDD and VSS on M7 (release 1.3); on M9 in releases 1.1 and 1.2
 
 The outline is within the specification's bound of 68,111 um2 (Granulite-FEC specification, section
-Outline at RTL freeze). The abstract blocks every layer that the tile uses, M1 to M9, over the whole core,
-so the chip routes no wire across the tile.
-
-The specification now holds the tile's supplies to M7, its top routing layer, so that M8 and M9 stay free
-for the chip. Releases 1.1 and 1.2 do not meet this, since their supply pins are on M9. The flow now ends
-the tile's grid on its M7 straps, which become the supply pins, but no release has been built and signed
-off on that grid yet (README, Open items).
+Outline at RTL freeze). Release 1.3's abstract blocks the layers that the tile uses, M1 to M7, over the
+whole core, and leaves M8 and M9 free over the tile for the chip's grid and for its wires across the tile
+(build/views/fec_tile/fec_tile.lef in run R10). Releases 1.1 and 1.2 put their supply pins on M9 and block
+M1 to M9, so they do not meet the specification's rule that the tile's supplies end on M7.
 
 Power pins
 ----------
 
-The tile has one supply pair, VDD and VSS. Each is a set of 21 straps on M9, 1.6 um wide and 21.6 um apart,
-which run north to south from y 2.151 um to y 147.699 um. The VDD straps stand at x 7.632 um to 439.632 um
-and the VSS straps 3.2 um west of them, at x 4.432 um to 436.432 um. The chip's grid connects to these
-straps, and no supply pin is on an edge.
+In release 1.3 the tile has one supply pair, VDD and VSS. Each is a set of 41 straps on M7, 0.544 um wide
+and 10.8 um apart, which run north to south from y 0.531 um to y 151.479 um. The VDD straps start at
+x 3.024 um and the VSS straps 0.864 um west of them, at x 2.16 um. Five shorter M7 pins of the same nets
+(VDD at x 54.656, 221.632 and 388.8 um, VSS at x 222.528 and 389.696 um) run from y 0.909 um (1.293 um at
+x 54.656) to y 103.797 um (98.781 um at x 54.656). The chip's grid reaches the straps from M8, and no supply pin is on an edge. (Releases 1.1 and 1.2:
+21 straps a net on M9, 1.6 um wide and 21.6 um apart.)
 
 Pins by edge
 ============
@@ -312,8 +322,9 @@ rx_clk and tx_clk. The core_clk figures are estimates, because its latest sinks 
 whose load comes from the typical-only view of fakeregfile_64x64. Inside a partition alone, core_clk takes
 172.2 to 192.7 ps from the partition's pin to its flops (run R2).
 
-Sign-off gave the mean arrival at the top's port registers as 370.5 ps at SS, 277.4 ps at TT and 224.8 ps
-at FF for core_clk, and 75.9, 54.8 and 42.8 ps for mgmt_clk (run R5). They are estimates, since sign-off sees
+Sign-off of the ECO level gave the mean arrival at the top's port registers as 372.4 ps at SS, 279.3 ps at
+TT and 226.7 ps at FF for core_clk, and 76.1, 54.9 and 42.8 ps for mgmt_clk (run R10; 370.5, 277.4 and
+224.8 ps for core_clk in run R5). They are estimates, since sign-off sees
 the partitions through their views. The link-layer and register-port budgets count from the mean arrival,
 and the SDC that ``make views`` writes gives it as a number.
 
@@ -505,9 +516,9 @@ tile's power and IR figures are estimates.
      - limit
      - run, source
    * - power on the workload, whole tile (TT)
-     - 168.3 mW (estimate)
+     - 168.4 mW (estimate)
      - none stated
-     - R5, sign-off
+     - R10, sign-off of the ECO level
    * - of which the eight partitions
      - 80.2 mW (8 x 10.03 mW)
      - none stated
@@ -521,13 +532,13 @@ tile's power and IR figures are estimates.
      - none stated
      - R2, sign-off
    * - static IR drop at the top, VDD
-     - 1.27% (8.9 mV) at g_column[2].u_delay_buffer/u_sram2, x 147.1 um, y 115.4 um (estimate)
+     - 0.69% (4.83 mV) at clkbuf_6_15__f_core_clk, x 152.9 um, y 125.6 um (estimate)
      - 2%
-     - R5, sign-off
+     - R10, sign-off of the ECO level
    * - static IR drop at the top, VSS
-     - 1.39% (9.71 mV) at g_phy7_u_phy_clock_3, x 368.8 um, y 100.4 um (estimate)
+     - 0.92% (6.46 mV) at g_phy7_u_phy_clock_3, x 368.8 um, y 100.4 um (estimate)
      - 2%
-     - R5, sign-off
+     - R10, sign-off of the ECO level
    * - static IR drop inside a partition
      - 0.31% (2.2 mV, VSS)
      - 1%
@@ -535,7 +546,8 @@ tile's power and IR figures are estimates.
 
 The specification's limit of 3% a rail is shared as 1% inside a partition and 2% at the top, since the
 drops of the two levels add. In run R2 the top's VDD drop missed its 2% (2.18%) at the clock root's
-delay buffers; with those buffers 15 um apart, run R5 passes at 1.39% (VSS). Sign-off analyses the tile with ideal supplies at its M9 straps, at 0.7 V.
+delay buffers; with those buffers 15 um apart, run R5 passed at 1.39% (VSS) with its supplies on M9.
+Sign-off analyses the tile with ideal supplies at its M7 pin shapes over their whole length, at 0.7 V.
 The drop in the chip's own grid up to those straps is not part of the 3% and must be budgeted by the chip.
 
 Scan chains

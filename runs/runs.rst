@@ -370,3 +370,19 @@ figure. Each run has its own record in this folder.
      - tile detailed route 23,435 to 0 in 26 passes; its ECO route stopped at 1,918 markers
      - not measured at the tile
      - grid_r9.rst
+   * - R10, release 1.3
+     - d79fcd9
+     - all three levels
+     - ``make -j2 signoff`` in run R9's build folder at f46f126 and d79fcd9 (every stage by the content of
+       its inputs): the tile's timing ECO keeps its incremental route and the route check judges it, the
+       functional ECO's swaps find hierarchical names; ``signoff run --release`` passes at fec_phy,
+       fec_tile and fec_tile_eco1 with the tile's supplies on M7 (the last two runs started by hand); own
+       scripts 18 of 20 (ECO level: core_clk skew 104.3 ps, flat hold -0.4 ps); 33 views
+     - +10.5 at fec_tile, +11.8 at the ECO level, +34.7 at fec_phy (sign-off)
+     - 0
+     - +9.0 at fec_tile, +6.0 at the ECO level, +9.9 at fec_phy (sign-off, FF)
+     - 0
+     - tile ECO route: the router's 1,918 markers, route check 0 in both; ECO level route 3,109 to 0 in
+       five passes; sign-off drc passed at every level
+     - 8,847.7 (fec_tile), 8,866.2 (ECO level, sign-off)
+     - grid_r10.rst
