@@ -21,10 +21,13 @@ Release 1.3
 
 Release 1.3 is release 1.2 on a new layout of the tile whose supply grid ends on M7: the supply pins are
 M7 straps, and the abstract leaves M8 and M9 free over the tile (The tile, Power pins). Its RTL, ports,
-pins, outline, registers and partition layout are those of release 1.2. Sign-off in run R10 (runs/grid_r10.rst):
-setup +11.8 ps at SS and hold +6.0 ps at FF with the functional ECO (+10.5 ps and +9.0 ps without it),
-static IR 0.69% (VDD) and 0.93% (VSS) fed at the M7 pins. Two of the project's own scripts fail on the ECO'd tile in run R10: core_clk skew 104.3 ps (limit 100 ps) and flat hold -0.4 ps at FF. The views of release 1.3 are the ECO'd
-tile's, build/views/fec_tile_eco1/, with the cell name fec_tile.
+pins, outline and registers are those of release 1.2. The partition is built from release 1.2's inputs;
+its layout differs slightly from release 1.2's, which was made on another machine (runs/grid_r10.rst).
+Sign-off in run R10: setup +11.8 ps at SS and hold +6.0 ps at FF with the functional ECO (+10.5 ps and
++9.0 ps without it), static IR 0.69% (VDD) and 0.93% (VSS) fed at the M7 pins. Two of the project's own
+scripts fail on the ECO'd tile in run R10: core_clk skew 104.3 ps (limit 100 ps) and flat hold -0.4 ps at
+FF. The views of release 1.3 are the ECO'd tile's, build/views/fec_tile_eco1/, with the cell name
+fec_tile.
 
 Release 1.2
 ===========
@@ -80,8 +83,8 @@ In release 1.3 the tile has one supply pair, VDD and VSS. Each is a set of 41 st
 and 10.8 um apart, which run north to south from y 0.531 um to y 151.479 um. The VDD straps start at
 x 3.024 um and the VSS straps 0.864 um west of them, at x 2.16 um. Five shorter M7 pins of the same nets
 (VDD at x 54.656, 221.632 and 388.8 um, VSS at x 222.528 and 389.696 um) run from y 0.909 um (1.293 um at
-x 54.656) to y 103.797 um (98.781 um at x 54.656). The chip's grid reaches the straps from M8, and no supply pin is on an edge. (Releases 1.1 and 1.2:
-21 straps a net on M9, 1.6 um wide and 21.6 um apart.)
+x 54.656) to y 103.797 um (98.781 um at x 54.656). The chip's grid reaches the straps from M8, and no
+supply pin is on an edge. (Releases 1.1 and 1.2: 21 straps a net on M9, 1.6 um wide and 21.6 um apart.)
 
 Pins by edge
 ============

@@ -116,9 +116,9 @@ The items of the grid change, from each run's report.json::
     fec_phy        routing top_supply_layer   0 nets above M6
     fec_phy        ir drop/VDD                0.31214 % (at most 1), 2.18 mV at output2042 (52.839, 90.99)
 
-Before, in release 1.2 (run R8, supply pins on M9), the tile's IR read 1.27% (VDD) and 1.39% (VSS) over
-its M9 straps; top_supply_layer was not an item then. Sign-off now feeds the tile at all 87 M7 pin shapes
-over their whole length, so its figure leaves out the chip's grid up to those straps. The flow's own grid
+Before, in release 1.2 (run R8, supply pins on M9), the worst rail read 1.39% at the tile and at the ECO
+level (runs/eco1_r8.rst; 1.27% VDD and 1.39% VSS at the tile in run R5), and top_supply_layer was not an
+item then. Sign-off now feeds the tile at all 87 M7 pin shapes over their whole length, so its figure leaves out the chip's grid up to those straps. The flow's own grid
 analysis of run R9 (2.12% at SS with the tool's default activity) is not sign-off's figure and is not
 used.
 
