@@ -15,12 +15,27 @@ report_state "AFTER ECO ROUTE"
 
 # CLOCK TRUNKS BESIDE THE PATCH
 # The patch's route takes the trunks' spacing rule off (route_without_rules in flow/eco_procs.tcl), so
-# its new wires can run beside a trunk at the default spacing. Each trunk net whose extracted
-# capacitance rose by more than trunk_rise over the start layout's gets the SLVT flavour of its
-# driver, which keeps every wire and gives back part of the delay that the wires added. In run R10 the
-# trunks that cross the register block rose by 12% to 50%, the sinks of columns 5 to 7 came up to 10 ps
-# later, and the whole tile's core_clk skew went from 97.1 ps to 104.3 ps (limit 100 ps).
+# its new wires can run beside a trunk at the default spacing. In run R10 the trunks that cross the
+# register block rose by 12% to 50% in extracted capacitance over the start layout's, the sinks of
+# columns 5 to 7 came up to 10 ps later, and the whole tile's core_clk skew went from 97.1 ps to
+# 104.3 ps (limit 100 ps). The drivers of those trunks get the SLVT flavour of their cell, which keeps
+# every wire and gives back part of the delay that the wires added.
+#
+# The swapped drivers are a fixed list, because the ECO's detailed route does not repeat to the byte
+# (run R11's 11_eco_route.odb differs from run R10's, made from the same start database and plan; the
+# router's logs part at track assignment), and a rule applied to each build's own extraction picked
+# 10 trunks on run R10's route and 11 on run R11's (clknet_6_45__leaf_core_clk rose by 11.6% there).
+# The list is the set that the rule (a rise of more than trunk_rise) picked on run R11's route, and it
+# equals the clock buffers that the frozen table of signoff/fec_tile_eco1.toml excepts; the two are
+# changed together. Every build measures each trunk again: a listed trunk that rose by less and an
+# unlisted trunk that rose by more are named in the report and the log, and the own scripts' skew and
+# flat hold figures judge the result.
 set trunk_rise 0.10
+set clock_swap_drivers {
+  clkbuf_2_2_0_core_clk clkbuf_3_4_0_core_clk clkbuf_3_5_0_core_clk clkbuf_5_18_0_core_clk
+  clkbuf_5_19_0_core_clk clkbuf_5_22_0_core_clk clkbuf_6_37__f_core_clk clkbuf_6_39__f_core_clk
+  clkbuf_6_43__f_core_clk clkbuf_6_45__f_core_clk clkbuf_6_47__f_core_clk
+}
 
 # Each named net's total capacitance in a SPEF file. A net that the file lacks is an error.
 proc spef_net_caps {spef names} {
@@ -59,32 +74,59 @@ foreach net [$block getNets] {
 if {[dict size $trunks] == 0} {
   error "ECO: the tile has no clock trunk with a non-default rule"
 }
+set listed [dict create]
+foreach name $clock_swap_drivers {
+  dict set listed $name 1
+}
 set start_caps [spef_net_caps $::env(START_SPEF) [dict keys $trunks]]
 set route_caps [spef_net_caps build/$level/reports/eco1_route.spef [dict keys $trunks]]
 set clock_swaps [list]
+set unlisted_rises 0
+set listed_flat 0
 dict for {name net} $trunks {
   set before [dict get $start_caps $name]
   set after [dict get $route_caps $name]
-  if {$after <= $before * (1.0 + $trunk_rise)} continue
+  set rose [expr {$after > $before * (1.0 + $trunk_rise)}]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
+  if {$driver eq "NULL"} {
+    if {$rose} {
+      error "ECO: trunk $name rose by more than [expr {round(100 * $trunk_rise)}]% and has no driving cell"
+    }
+    continue
+  }
   set inst [$driver getInst]
-  set old [$inst getMaster]
   set line [format "%s  %s  %.2f%% more capacitance (%s to %s)" $name [$inst getName] \
     [expr {100.0 * ($after / $before - 1.0)}] $before $after]
-  if {![regexp {^((BUF|INV)[^_]*_ASAP7_75t_)(L|R)$} [$old getName] -> stem]} {
-    puts "ECO: trunk $line; its driver [$old getName] is not a buffer or inverter with a faster flavour"
+  if {![dict exists $listed [$inst getName]]} {
+    if {$rose} {
+      puts "ECO: trunk $line, over the rise, but its driver is not in the fixed list and keeps its cell"
+      lappend clock_swaps "$line  NOT SWAPPED: over the rise, not listed"
+      incr unlisted_rises
+    }
     continue
+  }
+  dict unset listed [$inst getName]
+  set old [$inst getMaster]
+  if {![regexp {^((BUF|INV)[^_]*_ASAP7_75t_)(L|R)$} [$old getName] -> stem]} {
+    error "ECO: listed trunk driver [$inst getName] is a [$old getName], not a buffer or inverter with a faster flavour"
   }
   set fastest [[ord::get_db] findMaster ${stem}SL]
   $inst swapMaster $fastest
-  lappend clock_swaps "$line  [$old getName]  [$fastest getName]"
+  set note [expr {$rose ? "" : "  (listed; under the rise in this route)"}]
+  if {!$rose} {
+    incr listed_flat
+  }
+  lappend clock_swaps "$line  [$old getName]  [$fastest getName]$note"
+}
+if {[dict size $listed] > 0} {
+  error "ECO: the fixed list names [join [dict keys $listed] {, }], which drive no clock trunk"
 }
 set file [open build/$level/reports/eco1_clock_swaps.txt w]
 puts $file [join $clock_swaps \n]
 close $file
-puts "ECO: [llength $clock_swaps] of [dict size $trunks] clock trunks rose by more than\
-  [expr {round(100 * $trunk_rise)}]% and had their drivers swapped to SLVT (build/$level/reports/eco1_clock_swaps.txt)"
+puts "ECO: [llength $clock_swap_drivers] listed clock trunk drivers swapped to SLVT, $listed_flat of them on\
+  trunks that rose by [expr {round(100 * $trunk_rise)}]% or less in this route; $unlisted_rises unlisted\
+  trunks rose by more (build/$level/reports/eco1_clock_swaps.txt)"
 report_state "AFTER CLOCK SWAPS"
 
 # Setup is repaired to a margin over the flow's timer, which read 7 ps below sign-off in run R6; a swap

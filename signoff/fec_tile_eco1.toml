@@ -19,7 +19,7 @@ reason = "the writable registers are ENABLE, with 16 bits, and CONTROL, with 1, 
 start = "build/fec_tile/12_route_check.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_reg_block/_*_", "u_reg_block/place6508", "u_reg_block/clear_on_read*", "clkbuf_2_2_0_core_clk", "clkbuf_3_4_0_core_clk", "clkbuf_3_5_0_core_clk", "clkbuf_5_18_0_core_clk", "clkbuf_5_19_0_core_clk", "clkbuf_5_22_0_core_clk", "clkbuf_6_37__f_core_clk", "clkbuf_6_39__f_core_clk", "clkbuf_6_43__f_core_clk", "clkbuf_6_45__f_core_clk", "clkbuf_6_47__f_core_clk"]
-reason = "the ECO removes the register block's synthesized gates that its patch leaves without loads, with place6508, a buffer that release 1.1's placement put on the output of one of them and that their removal leaves without a driver, and adds the CONTROL flop as a new sink of one core_clk leaf net; every other start cell keeps its place, which the ECO stage itself checks. The eleven clock buffers drive the trunks that the patch's wires loaded by more than 10%, and the ECO's repair gives them the SLVT flavour of their cell in the same place, on the same nets and with the same sinks (build/fec_tile_eco1/reports/eco1_clock_swaps.txt of run R11); a rebuild whose ECO route differs can pick other trunks"
+reason = "the ECO removes the register block's synthesized gates that its patch leaves without loads, with place6508, a buffer that release 1.1's placement put on the output of one of them and that their removal leaves without a driver, and adds the CONTROL flop as a new sink of one core_clk leaf net; every other start cell keeps its place, which the ECO stage itself checks. The eleven clock buffers drive the trunks that the patch's wires loaded by more than 10% in run R11's ECO route, and the ECO's repair gives them the SLVT flavour of their cell in the same place, on the same nets and with the same sinks; the repair swaps this fixed list in every build (flow/eco1_repair.tcl, which names the same eleven buffers), since the ECO route does not repeat to the byte, and reports each trunk's rise (build/fec_tile_eco1/reports/eco1_clock_swaps.txt)"
 
 # GOALS
 # Bounds from the ECO's plan (build/fec_tile_eco1/plan.json, summary, written by scripts/eco_derive.py):
