@@ -402,3 +402,18 @@ figure. Each run has its own record in this folder.
        passed at every level
      - 8,847.7 (fec_tile), 8,866.2 (ECO level, sign-off)
      - release14_r11.rst
+   * - R12, release 1.5
+     - 8cfcd67 and 6c1f77f
+     - all three levels
+     - one ``make -j2 signoff`` from an empty build folder (checkout moved to 6c1f77f during the
+       partition's stages): the ECO's repair swaps a fixed list of 11 clock trunk drivers to SLVT;
+       ``signoff run --release`` passes at all three levels in the make, frozen included; own scripts
+       20 of 20; 33 views
+     - +10.5 at fec_tile, +11.5 at the ECO level, +34.7 at fec_phy (sign-off)
+     - 0
+     - +9.0 at fec_tile, +8.4 at the ECO level, +9.9 at fec_phy (sign-off, FF)
+     - 0
+     - partition and tile as in R10 and R11; ECO level route 3,221 to 0 in five passes, route check 0
+       in both; sign-off drc passed at every level
+     - 8,847.7 (fec_tile), 8,866.2 (ECO level, sign-off)
+     - release15_r12.rst

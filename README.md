@@ -12,10 +12,10 @@ findings with the tests that cover them are in doc/design_review.rst. Runs are r
 
 ## Status
 
-**Release 1.4 is commit 3f6859b. Run R11 built it with one `make -j2 signoff` from an empty build
-folder. `signoff run --release` gave SIGNOFF PASS at fec_phy (28 passed) and fec_tile (30 passed), and
-at fec_tile_eco1 after one configuration fix (31 passed, below). Our own scripts passed 20 of 20 and
-`make views` wrote all 33 views** (runs/release14_r11.rst).
+**Release 1.5 is commit 6c1f77f. Run R12 built it with one `make -j2 signoff` from an empty build
+folder, and the make passed from end to end: `signoff run --release` gave SIGNOFF PASS at fec_phy (28
+passed), fec_tile (30 passed) and fec_tile_eco1 (31 passed), our own scripts passed 20 of 20 and `make
+views` wrote all 33 views** (runs/release15_r12.rst).
 
 - The tile's supply grid ends on its M7 straps, which are its supply pins (41 a net, 0.544 um wide, 10.8
   um apart). Its abstract blocks M1 to M7 only, so M8 and M9 stay free over the tile for the chip.
@@ -24,26 +24,27 @@ at fec_tile_eco1 after one configuration fix (31 passed, below). Our own scripts
   the ECO level, against the tile's 2% share.
 - The partition's sign-off port budgets equal its SDC and the specification's Partition budgets table,
   class by class (signoff/fec_phy.toml), and it passes under them.
-- Setup +12.2 ps at SS and hold +8.4 ps at FF at the ECO level, +10.5 ps and +9.0 ps at fec_tile, +34.7
+- Setup +11.5 ps at SS and hold +8.4 ps at FF at the ECO level, +10.5 ps and +9.0 ps at fec_tile, +34.7
   ps and +9.9 ps at fec_phy. No pin is over its slew limit at any corner, and DRC and LVS pass at every
-  level. Flat across the hierarchy, the ECO level reads +12.2 ps of setup, +1.6 ps of hold and 89.6 ps
+  level. Flat across the hierarchy, the ECO level reads +11.5 ps of setup, +1.6 ps of hold and 89.5 ps
   of core_clk skew (limit 100 ps).
-- The functional ECO's repair gives the SLVT flavour to the drivers of the clock trunks that the patch's
-  wires loaded by more than 10% (11 in run R11), which took the ECO level's skew from 104.3 ps in run
-  R10 to 89.6 ps.
+- The functional ECO's repair gives the SLVT flavour to the drivers of 11 clock trunks that the patch's
+  wires load, which took the ECO level's skew from 104.3 ps in run R10 to 89.6 ps in run R11 and
+  89.5 ps in run R12. Since release 1.5 they are a fixed list, the same in every build, because the
+  ECO's route does not repeat to the byte.
 
-The ECO level's first sign-off run in R11 failed one item: its frozen clock tree named those 11 buffers
-as changes. The configuration now lists them with their reason (commit 3f6859b), and `signoff run
---release` on the same build then passed. Release 1.4 is therefore signed off on R11's layout, but the
-make itself ended with that failure, and no single `make signoff` has yet passed from end to end at
-3f6859b.
+In run R11 (release 1.4) the make's own sign-off run at the ECO level failed its frozen clock tree on the
+11 swapped buffers, and passed only when run again after the configuration named them. In run R12 the
+repair's 10% rule would have picked a twelfth trunk (10.07%), which the fixed list leaves as it is, and
+the make's frozen item passed.
 
 Releases 1.1 (5109263, run R5) and 1.2 (2583843, run R8) put the tile's supply pins on M9, so they miss
 the current top_supply_layer limit, though both were signed off against the limits of their time.
-Release 1.3 (d79fcd9, run R10) failed two own scripts at the ECO level. RTL freeze is declared
+Release 1.3 (d79fcd9, run R10) failed two own scripts at the ECO level. Release 1.4 (3f6859b, run R11)
+was signed off on the same build only after a second sign-off run at the ECO level. RTL freeze is declared
 (doc/plan.rst, section RTL freeze): the RTL is that of commit 16a4ef8, unchanged since.
 
-![fec_tile routed in runs R10 and R11 (the same layout), after its timing ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them, and the M7 supply straps](doc/images/fec_tile_routed_small.png)
+![fec_tile routed in runs R10, R11 and R12 (the same layout), after its timing ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them, and the M7 supply straps](doc/images/fec_tile_routed_small.png)
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
@@ -51,39 +52,39 @@ Release 1.3 (d79fcd9, run R10) failed two own scripts at the ECO level. RTL free
 | burst: 3 codewords in error on 8 phys at once | all corrected | 150 of 150 | bench burst, 8937aee (runs/bench_bursts.rst) |
 | sustained errors on 3 phys | all corrected | 720 of 720 | bench sustained, 8937aee |
 | queue overflow: dropped codewords marked and counted | every drop | 18 of 18 | bench burst, 8937aee |
-| burst runs on the final netlists (sustained, burst, workload), fec_tile / ECO level | every run passes | 3 of 3 / 3 of 3 | own bursts, R11, 3f6859b |
+| burst runs on the final netlists (sustained, burst, workload), fec_tile / ECO level | every run passes | 3 of 3 / 3 of 3 | own bursts, R12, 6c1f77f |
 | decode from syndrome to correction write, no wait | at most 16 cycles | 15 to 16 | bench model, 8937aee |
 | mutants caught, fec_tile | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants, B4, 19757bb |
 | mutants caught, fec_phy | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff mutants, B4, 19757bb |
 | coverage, lines and branches (in CI) | 90% | tile 100% / 100%, partition 100% / 100% | signoff coverage, B4, 19757bb |
-| gate-level bench on the partition's netlists | every run passes | 24 of 24 | signoff gatesim, R11, 3f6859b |
-| routed setup slack at SS / hold at FF, fec_phy | at least 0 | +34.7 ps / +9.9 ps | signoff, R11, 3f6859b |
-| die area, fec_phy | at most 5,221 um2 | 5,047.7 um2 | signoff, R11, 3f6859b |
-| supply routing, fec_phy / fec_tile | up to M6 / up to M7 | 0 nets above M6 / 0 nets above M7 (and at the ECO level) | signoff top_supply_layer, R11, 3f6859b |
-| static IR drop, fec_phy | 1% | 0.31% (2.2 mV) | signoff, R11, 3f6859b |
-| power on the workload, fec_phy (TT) | none | 9.97 mW | signoff, R11, 3f6859b |
-| core_clk insertion / skew, fec_phy alone | 220 ps / 100 ps | 191.6 ps / 21.1 ps | own clock_insertion, R11, 3f6859b |
-| rx_clk, tx_clk insertion / skew, fec_phy | 350 ps / 80 ps | 126.8 / 12.0 ps, 123.9 / 40.7 ps | own clock_insertion, R11, 3f6859b |
-| hold-buffer area, fec_phy | at most 8% | 1.14% | own hold_buffers, R11, 3f6859b |
-| scan shift through every chain, fec_phy | all chains | 8 of 8 | own scan_shift, R11, 3f6859b |
-| starting utilization, fec_phy / fec_tile | 58% / 52%, 2 points | 60.0% / 50.8% | own floor_metrics, R11, 3f6859b |
-| channels between partitions | at most 12 um | 2.16 um | own floor_metrics, R11, 3f6859b |
-| SLVT share of cells, fec_phy | at most 32% | 0% | own vt_share, R11, 3f6859b |
-| routed setup slack at SS / hold at FF, fec_tile / ECO level (views of fec_phy) | at least 0 | +10.5 / +9.0 ps, +12.2 / +8.4 ps (estimate: typical-only SRAM model) | signoff, R11, 3f6859b |
-| slew at every pin, fec_tile and ECO level | 320 ps (150 ps at a partition pin) | 0 pins over at SS, TT and FF, worst 310.4 ps at SS (g_column[4].u_delay_buffer/_0957_/B) | signoff, R11, 3f6859b |
-| clock slew at TT, fec_tile and ECO level | 60 ps | 22.6 ps (0 of 8,986 and 8,987 pins over) | signoff, R11, 3f6859b |
-| a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R11, 3f6859b |
-| gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24 at both levels | signoff gatesim, R11, 3f6859b |
-| flat setup at SS / hold at FF, whole tile / ECO level (own flat_timing) | at least 0 | +17.2 / +1.8 ps, +12.2 / +1.6 ps (estimate: typical-only SRAM model) | own flat_timing, R11, 3f6859b |
-| core_clk insertion / skew at every sink, tile / ECO level | 595 ps / 100 ps | 439.0 / 97.1 ps, 431.8 / 89.6 ps (estimate: typical-only SRAM model) | own clock_insertion, R11, 3f6859b |
-| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.5 / 11.7 ps, 126.6 / 40.7 ps | own clock_insertion, R11, 3f6859b |
-| scheduled offsets | within 120 ps | none scheduled (36,215 and 36,216 sinks checked) | own offsets, R11, 3f6859b |
-| hold-buffer area, fec_tile top / ECO level | at most 10% | 2.29% / 2.28% (2,011 buffers) | own hold_buffers, R11, 3f6859b |
-| SLVT share of cells, fec_tile top / ECO level | at most 32% | 0.4% / 0.5% | own vt_share, R11, 3f6859b |
-| static IR drop at the M7 pins, fec_tile / ECO level | 2% | 0.69% VDD, 0.93% VSS / 0.69% VDD, 0.92% VSS (estimate) | signoff, R11, 3f6859b |
-| power on the workload, whole tile (TT), fec_tile / ECO level | none | 168.3 / 168.4 mW (estimate: typical-only SRAM model) | signoff, R11, 3f6859b |
-| die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R11, 3f6859b |
-| scan shift through every chain, tile with partitions / ECO level | all chains | 84 of 84 chains, 36,234 flops, longest 470, at both levels | own scan_shift, R11, 3f6859b |
+| gate-level bench on the partition's netlists | every run passes | 24 of 24 | signoff gatesim, R12, 6c1f77f |
+| routed setup slack at SS / hold at FF, fec_phy | at least 0 | +34.7 ps / +9.9 ps | signoff, R12, 6c1f77f |
+| die area, fec_phy | at most 5,221 um2 | 5,047.7 um2 | signoff, R12, 6c1f77f |
+| supply routing, fec_phy / fec_tile | up to M6 / up to M7 | 0 nets above M6 / 0 nets above M7 (and at the ECO level) | signoff top_supply_layer, R12, 6c1f77f |
+| static IR drop, fec_phy | 1% | 0.31% (2.2 mV) | signoff, R12, 6c1f77f |
+| power on the workload, fec_phy (TT) | none | 9.97 mW | signoff, R12, 6c1f77f |
+| core_clk insertion / skew, fec_phy alone | 220 ps / 100 ps | 191.6 ps / 21.1 ps | own clock_insertion, R12, 6c1f77f |
+| rx_clk, tx_clk insertion / skew, fec_phy | 350 ps / 80 ps | 126.8 / 12.0 ps, 123.9 / 40.7 ps | own clock_insertion, R12, 6c1f77f |
+| hold-buffer area, fec_phy | at most 8% | 1.14% | own hold_buffers, R12, 6c1f77f |
+| scan shift through every chain, fec_phy | all chains | 8 of 8 | own scan_shift, R12, 6c1f77f |
+| starting utilization, fec_phy / fec_tile | 58% / 52%, 2 points | 60.0% / 50.8% | own floor_metrics, R12, 6c1f77f |
+| channels between partitions | at most 12 um | 2.16 um | own floor_metrics, R12, 6c1f77f |
+| SLVT share of cells, fec_phy | at most 32% | 0% | own vt_share, R12, 6c1f77f |
+| routed setup slack at SS / hold at FF, fec_tile / ECO level (views of fec_phy) | at least 0 | +10.5 / +9.0 ps, +11.5 / +8.4 ps (estimate: typical-only SRAM model) | signoff, R12, 6c1f77f |
+| slew at every pin, fec_tile and ECO level | 320 ps (150 ps at a partition pin) | 0 pins over at SS, TT and FF, worst 310.4 ps at SS (g_column[4].u_delay_buffer/_0957_/B) | signoff, R12, 6c1f77f |
+| clock slew at TT, fec_tile and ECO level | 60 ps | 22.6 ps (0 of 8,986 and 8,987 pins over) | signoff, R12, 6c1f77f |
+| a buffer of the tile's own at every port | all ports | all ports (0 bare) | signoff, R12, 6c1f77f |
+| gate-level bench on the tile's netlists (partitions as RTL) | every run passes | 24 of 24 at both levels | signoff gatesim, R12, 6c1f77f |
+| flat setup at SS / hold at FF, whole tile / ECO level (own flat_timing) | at least 0 | +17.2 / +1.8 ps, +11.5 / +1.6 ps (estimate: typical-only SRAM model) | own flat_timing, R12, 6c1f77f |
+| core_clk insertion / skew at every sink, tile / ECO level | 595 ps / 100 ps | 439.0 / 97.1 ps, 431.7 / 89.5 ps (estimate: typical-only SRAM model) | own clock_insertion, R12, 6c1f77f |
+| rx_clk, tx_clk insertion / skew, tile | 350 ps / 80 ps | 129.5 / 11.7 ps, 126.6 / 40.7 ps | own clock_insertion, R12, 6c1f77f |
+| scheduled offsets | within 120 ps | none scheduled (36,215 and 36,216 sinks checked) | own offsets, R12, 6c1f77f |
+| hold-buffer area, fec_tile top / ECO level | at most 10% | 2.29% / 2.28% (2,011 buffers) | own hold_buffers, R12, 6c1f77f |
+| SLVT share of cells, fec_tile top / ECO level | at most 32% | 0.4% / 0.5% | own vt_share, R12, 6c1f77f |
+| static IR drop at the M7 pins, fec_tile / ECO level | 2% | 0.69% VDD, 0.93% VSS / 0.69% VDD, 0.92% VSS (estimate) | signoff, R12, 6c1f77f |
+| power on the workload, whole tile (TT), fec_tile / ECO level | none | 168.3 / 168.4 mW (estimate: typical-only SRAM model) | signoff, R12, 6c1f77f |
+| die area, fec_tile | at most 68,111 um2 | 67,572.7 um2 | signoff, R12, 6c1f77f |
+| scan shift through every chain, tile with partitions / ECO level | all chains | 84 of 84 chains, 36,234 flops, longest 470, at both levels | own scan_shift, R12, 6c1f77f |
 
 Cell counts at synthesis: fec_phy 20,296 (20,000 planned), the tile's top 52,496 (18,000 planned; the
 plan is corrected in doc/plan.rst, section Cell counts).
@@ -103,8 +104,8 @@ It checks the reference model and its generated vectors, runs the unit benches, 
 `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` at both levels, the
 patched bench of the ECO on its patched copy (`make eco1-bench`) and the ECO's proofs on the patched
 register block (`make eco1-checks`), the mutant checks, the partition's flow through global placement
-with its constraint and floorplan checks, and `signoff run --early` at both levels. It took 23 minutes
-from a clean clone with an empty HOME at commit 0e71a33, beside a sign-off run's own scripts.
+with its constraint and floorplan checks, and `signoff run --early` at both levels. It took 26 minutes
+from a clean clone with an empty HOME at commit 6c1f77f, beside run R12's partition stages.
 
 Other targets:
 
@@ -128,53 +129,49 @@ Other targets:
 from the checked routed databases: GDS, LEF, Liberty at SS, TT and FF (one corner a session, from the
 SDC without set_driving_cell), the netlist, SPEF for each corner (the kit has one set of extraction
 rules, so the three files hold one extraction), and the SDC of both modes as the timer resolved it.
-The ECO'd tile's views go to build/views/fec_tile_eco1/ with the cell name fec_tile. In run R11 `make
+The ECO'd tile's views go to build/views/fec_tile_eco1/ with the cell name fec_tile. In run R12 `make
 views` wrote all 33 files of the three levels. Nothing generated is committed. A view that cannot be
 written fails the target. The notes for
 chip integration are in doc/integration.rst.
 
 ## Release
 
-**Release 1.4 is commit 3f6859b, signed off on run R11's layout.** Run R11 started `make -j2 signoff`
-at 14:34 at commit a6c176a in a new checkout whose build folder was empty. During the tile's detailed
-route the checkout moved to 749f5e0, which adds the clock-trunk swaps to the ECO's repair. No stage
-that had run or was running reads the files that changed, and every stage and sign-off run had the
-inputs of 749f5e0. The partition's and the tile's databases equal run R10's byte for byte. The ECO
-level's run failed on its frozen clock tree (above). Commit 3f6859b changes only that configuration,
-and `signoff run signoff/fec_tile_eco1.toml --release` on R11's build then passed. Commit 516d0c6 gives
-the ECO's repair stage the tile's extraction as a listed input (START_SPEF) instead of a path that its
-input hash did not cover. That stage, run again on R11's build at 516d0c6, wrote the same 11_eco.odb byte
-for byte, so no later stage's inputs changed. The other later commits change only the documents and the
-run records. Chip integration takes release 1.4 with the notes in
+**Release 1.5 is commit 6c1f77f, signed off on run R12's layout.** Run R12 started `make -j2 signoff`
+at 21:06 at commit 8cfcd67 in a new checkout whose build folder was empty. At 21:20, while the
+partition's stages ran, the checkout moved to 6c1f77f, which changes only the ECO's repair script and
+the ECO level's sign-off configuration. No stage that had run or was running reads those files, so every
+stage and sign-off run had the inputs of 6c1f77f. The make ended at 02:21 with SIGNOFF PASS at all
+three levels, own scripts 20 of 20 and 33 views. The partition's and the tile's databases equal runs
+R10's and R11's byte for byte; the ECO level's route differs from run R11's. The later commits change
+only the documents and the run records. Chip integration takes release 1.5 with the notes in
 doc/integration.rst. Its views are the ECO'd tile's, build/views/fec_tile_eco1/, with the cell name
 fec_tile.
 
-Earlier releases, each signed off against the limits of its time: 1.1 (5109263, run R5,
+Earlier releases, each signed off against the limits of its time: 1.4 (3f6859b, run R11,
+runs/release14_r11.rst, the ECO level by a second sign-off run on the same build), 1.1 (5109263, run R5,
 runs/closure_r9.rst), 1.2 (2583843, run R8, runs/eco1_r8.rst) and 1.3 (d79fcd9, run R10,
 runs/grid_r10.rst, with two own scripts failing). Release 1.0 (814f1d8, run R4) was not signed off.
 
 ## Open items
 
-Release 1.4: signoff/pending is empty. These weaknesses stand:
+Release 1.5: signoff/pending is empty. These weaknesses stand:
 
-- No single `make signoff` has passed from end to end at 3f6859b. In run R11 the make ended with the ECO
-  level's frozen clock tree failing, before the configuration named the 11 swapped buffers; the run
-  that passed was started by hand on the same build.
-- The frozen table names the 11 clock buffers that run R11's ECO route led its repair to swap. The ECO's
-  route does not repeat to the byte, so a rebuild can load other trunks by more than 10%, and the
-  frozen item would then name the difference.
+- The ECO's repair swaps a fixed list of 11 clock trunk drivers, chosen on run R11's route. A build whose
+  route loads another trunk by more than 10% names it and leaves it (run R12: clknet_5_21_0_core_clk,
+  10.07%), so only our own skew and flat hold scripts judge that trunk's sinks (89.5 ps and +1.6 ps in
+  run R12). The list and the frozen table are changed together by hand.
 - Flat hold at FF is +1.6 ps at the ECO level and +1.8 ps at the tile, on an input port to a tx_path
-  flop in column 0 (link_tx_data[24]), which the flow's timer reads at +12.8 ps.
+  flop in column 0 (link_tx_data[24]), which the flow's timer read at +12.8 ps in run R11.
 - The router's own marker count on a layout read back is not the layout's, and the flow no longer acts on
-  it. After the tile's timing ECO it stands at 1,918 in runs R10 and R11, where both of the route
+  it. After the tile's timing ECO it stands at 1,918 in runs R10, R11 and R12, where both of the route
   check's checks found none, and sign-off's DRC deck passed the GDS. Why the router counts them was not
   traced. The route check catches a marker only if both of its checks, on grids half a tile apart, find
   it, and sign-off's deck runs on 144 of the die's 720 windows.
 - The tile's timing ECO still stops once on a pin without an access point (DRT-1231, the SE pin of a
   tx_path flop in column 0) and goes on after clearing that cell's nets.
-- The functional ECO's route costs about 57 ps of setup on this layout (-56.0 ps after its route in run
-  R11), through two of the patch's AND3x1 cells at over 250 ps of slew. Threshold-voltage swaps of 11
-  cells brought it to +12.2 ps.
+- The functional ECO's route costs 56 to 76 ps of setup on this layout (-56.0 ps after its route in run
+  R11, -75.7 ps in run R12; in R11 through two of the patch's AND3x1 cells at over 250 ps of slew).
+  Threshold-voltage swaps of 11 and 12 cells brought it to +12.2 ps and +11.5 ps.
 - The tile's IR figure feeds each supply at all its M7 pin shapes over their whole length (integration
   notes, Power and IR drop).
 - The clock ranges of the interface (section Tile ports) rest on SAS-4's link rate accuracy and SSC
