@@ -1097,11 +1097,12 @@ Functional ECO 1: clear on read
 ===============================
 
 Release 1.2 adds the CONTROL register and its clearing read (interface specification, section Clear on
-read) to the signed-off tile of release 1.1 as an ECO. The released RTL and scripts stay as they are, so
-``make`` still rebuilds release 1.1 to the same database. The change is held in two patches:
+read) to the signed-off tile as an ECO. Since release 1.3 the ECO is applied to the tile's layout with
+its supply grid on M7. The released RTL and scripts stay as they are, so ``make`` still rebuilds the
+routed tile to the same database. The change is held in two patches:
 eco/eco1_rtl.patch for rtl/reg_block.sv and eco/eco1_tb.patch for the tile bench. ``make eco1-sources``
 applies both to a copy in build/fec_tile_eco1/src, and the patched bench runs on the patched copy in CI.
-The partition is not touched, and its GDS stays byte for byte that of release 1.1.
+The partition is not touched, and its GDS stays byte for byte that of the tile's build.
 
 Derivation
 ----------
@@ -1131,13 +1132,13 @@ The plan names each new cell with its master and connections, each rewired pin a
 Layout
 ------
 
-``flow/eco1.tcl`` applies the plan to the routed tile of release 1.1:
+``flow/eco1.tcl`` applies the plan to the routed tile:
 
 - The new cells start at the mean place of the cells on their nets, and only the fill around those places
   is taken out (8 um to each side and three rows up and down). Every start cell is locked, the detailed
   placer puts the new cells into the free sites, and the stage fails if a start cell moved.
 - The CONTROL flop takes the clock leaf net of the nearest flop of the register block. It is not a scan
-  flop and stands on no chain, since the chains and their lengths are those of release 1.1.
+  flop and stands on no chain, since the chains and their lengths are those of the routed tile.
 - The new cells come at the synthesized sizes, and the old nets that they load were buffered for their
   old loads. Electrical and setup repair therefore run on the placement estimate of the touched nets
   alone, with every other net held by dont_touch. A start cell that the repair resizes to another width
@@ -1153,16 +1154,17 @@ Layout
   threshold-voltage swaps alone, since the flavours of a cell share its outline and pins and a swap keeps
   every place and wire. The swaps are made on the database one at a time: the largest cell delay on the
   worst setup path goes to the next faster flavour, and a swap that does not help that path's endpoint,
-  worsens the worst setup slack or takes hold below 5 ps is undone. Flops, macros and the clock network
-  keep their masters. The drivers of nets over the slew limit go to SLVT. The stage fails if any net has
-  lost its wires, and reports any miss that remains for sign-off to judge. OpenROAD's ``repair_timing``
-  made the same kind of swaps in run R6 but took the wires off the swapped cells' nets
-  (runs/eco1_r6.rst), which is why the stage makes its own.
+  worsens the worst setup slack or takes hold below 5 ps is undone. Flops and macros keep their masters,
+  and so does the clock network, except the drivers of the listed clock trunks that the patch's wires
+  load, which go to SLVT (the frozen table names them). The drivers of nets over the slew limit go to
+  SLVT. The stage fails if any net has lost its wires, and reports any miss that remains for sign-off to
+  judge. OpenROAD's ``repair_timing`` made the same kind of swaps in run R6 but took the wires off the
+  swapped cells' nets (runs/eco1_r6.rst), which is why the stage makes its own.
 - The tile's own scripts then check the route, write the final views and stream the GDS, in a folder
   whose build/fec_tile is the ECO's.
 
 Its sign-off configuration (signoff/fec_tile_eco1.toml) includes the tile's limits and a [frozen] table
-whose start is the routed tile of release 1.1.
+whose start is the routed tile of the same build.
 
 Metal-only alternative
 ----------------------

@@ -15,7 +15,7 @@ findings with the tests that cover them are in doc/design_review.rst. Runs are r
 **Release 1.5 is commit 6c1f77f. Run R12 built it with one `make -j2 signoff` from an empty build
 folder, and the make passed from end to end: `signoff run --release` gave SIGNOFF PASS at fec_phy (28
 passed), fec_tile (30 passed) and fec_tile_eco1 (31 passed), our own scripts passed 20 of 20 and `make
-views` wrote all 33 views** (runs/release15_r12.rst).
+views` wrote all 33 views** (runs/release15_r12.rst, which names the commit at which the make started).
 
 - The tile's supply grid ends on its M7 straps, which are its supply pins (41 a net, 0.544 um wide, 10.8
   um apart). Its abstract blocks M1 to M7 only, so M8 and M9 stay free over the tile for the chip.
@@ -29,20 +29,10 @@ views` wrote all 33 views** (runs/release15_r12.rst).
   level. Flat across the hierarchy, the ECO level reads +11.5 ps of setup, +1.6 ps of hold and 89.5 ps
   of core_clk skew (limit 100 ps).
 - The functional ECO's repair gives the SLVT flavour to the drivers of 11 clock trunks that the patch's
-  wires load, which took the ECO level's skew from 104.3 ps in run R10 to 89.6 ps in run R11 and
-  89.5 ps in run R12. Since release 1.5 they are a fixed list, the same in every build, because the
-  ECO's route does not repeat to the byte.
-
-In run R11 (release 1.4) the make's own sign-off run at the ECO level failed its frozen clock tree on the
-11 swapped buffers, and passed only when run again after the configuration named them. In run R12 the
-repair's 10% rule would have picked a twelfth trunk (10.07%), which the fixed list leaves as it is, and
-the make's frozen item passed.
-
-Releases 1.1 (5109263, run R5) and 1.2 (2583843, run R8) put the tile's supply pins on M9, so they miss
-the current top_supply_layer limit, though both were signed off against the limits of their time.
-Release 1.3 (d79fcd9, run R10) failed two own scripts at the ECO level. Release 1.4 (3f6859b, run R11)
-was signed off on the same build only after a second sign-off run at the ECO level. RTL freeze is declared
-(doc/plan.rst, section RTL freeze): the RTL is that of commit 16a4ef8, unchanged since.
+  wires load. They are a fixed list, the same in every build, since the ECO's route does not repeat to
+  the byte, and the ECO level's frozen table names them.
+- RTL freeze is declared (doc/plan.rst, section RTL freeze): the RTL is that of commit 16a4ef8, unchanged
+  since.
 
 ![fec_tile routed in runs R10, R11 and R12 (the same layout), after its timing ECO: eight partitions on the south edge, 24 SRAMs and the top's logic above them, and the M7 supply straps](doc/images/fec_tile_routed_small.png)
 
@@ -129,28 +119,24 @@ Other targets:
 from the checked routed databases: GDS, LEF, Liberty at SS, TT and FF (one corner a session, from the
 SDC without set_driving_cell), the netlist, SPEF for each corner (the kit has one set of extraction
 rules, so the three files hold one extraction), and the SDC of both modes as the timer resolved it.
-The ECO'd tile's views go to build/views/fec_tile_eco1/ with the cell name fec_tile. In run R12 `make
-views` wrote all 33 files of the three levels. Nothing generated is committed. A view that cannot be
-written fails the target. The notes for
-chip integration are in doc/integration.rst.
+The ECO'd tile's views go to build/views/fec_tile_eco1/ with the cell name fec_tile. Nothing generated
+is committed. A view that cannot be written fails the target. The notes for chip integration are in
+doc/integration.rst.
 
 ## Release
 
-**Release 1.5 is commit 6c1f77f, signed off on run R12's layout.** Run R12 started `make -j2 signoff`
-at 21:06 at commit 8cfcd67 in a new checkout whose build folder was empty. At 21:20, while the
-partition's stages ran, the checkout moved to 6c1f77f, which changes only the ECO's repair script and
-the ECO level's sign-off configuration. No stage that had run or was running reads those files, so every
-stage and sign-off run had the inputs of 6c1f77f. The make ended at 02:21 with SIGNOFF PASS at all
-three levels, own scripts 20 of 20 and 33 views. The partition's and the tile's databases equal runs
-R10's and R11's byte for byte; the ECO level's route differs from run R11's. The later commits change
-only the documents and the run records. Chip integration takes release 1.5 with the notes in
-doc/integration.rst. Its views are the ECO'd tile's, build/views/fec_tile_eco1/, with the cell name
-fec_tile.
+Chip integration takes release 1.5 (see Status) with the notes in doc/integration.rst. Its views are the
+ECO'd tile's, build/views/fec_tile_eco1/, with the cell name fec_tile. The commits after it change only
+documents and run records.
 
-Earlier releases, each signed off against the limits of its time: 1.4 (3f6859b, run R11,
-runs/release14_r11.rst, the ECO level by a second sign-off run on the same build), 1.1 (5109263, run R5,
-runs/closure_r9.rst), 1.2 (2583843, run R8, runs/eco1_r8.rst) and 1.3 (d79fcd9, run R10,
-runs/grid_r10.rst, with two own scripts failing). Release 1.0 (814f1d8, run R4) was not signed off.
+Earlier releases (1.1 to 1.4 each signed off against the limits of its time):
+
+- 1.4 (3f6859b, run R11, runs/release14_r11.rst): the ECO level passed only in a second sign-off run on
+  the same build.
+- 1.3 (d79fcd9, run R10, runs/grid_r10.rst): two own scripts failed at the ECO level.
+- 1.2 (2583843, run R8, runs/eco1_r8.rst) and 1.1 (5109263, run R5, runs/closure_r9.rst): the supply
+  pins are on M9, so they miss the current top_supply_layer limit.
+- 1.0 (814f1d8, run R4) was not signed off.
 
 ## Open items
 
@@ -177,7 +163,7 @@ Release 1.5: signoff/pending is empty. These weaknesses stand:
 - The clock ranges of the interface (section Tile ports) rest on SAS-4's link rate accuracy and SSC
   figures, whose section numbers were not read from the standard.
 
-Release 1.2's functional ECO, which release 1.4 carries, leaves these:
+Release 1.2's functional ECO, which release 1.5 carries, leaves these:
 
 - The ECO's incremental detailed route did not repeat exactly. From inputs that were the same to the
   byte, runs R7 and R8 gave different routes (3,246 and 3,210 markers after the first pass), and the
