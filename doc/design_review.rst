@@ -107,7 +107,7 @@ kept in the run table.
      - The tile counts each partition at the workload power of that partition's own sign-off run, which the
        sign-off command takes by default for a hardened block. A missing partition run fails the tile.
      - The tile's ir check in its whole sign-off run (run R2): each fec_phy counts with the 10.03 mW of
-       its own run; VDD drops 2.18% against 2% and stands in signoff/pending.
+       its own run; VDD dropped 2.18% against 2% and was listed in signoff/pending.
    * - S6
      - A block of three words in the 4-4-4-3 pattern, with one cycle of synchronizer jitter, follows the
        one before it after 4 or 5 cycles, not 7 or 8. Logic that assumes 7 loses a block.

@@ -140,7 +140,7 @@ Earlier releases (1.1 to 1.4 each signed off against the limits of its time):
 
 ## Open items
 
-Release 1.5: signoff/pending is empty. These weaknesses stand:
+Release 1.5: no sign-off item is pending, so there is no signoff/pending file. These weaknesses stand:
 
 - The ECO's repair swaps a fixed list of 11 clock trunk drivers, chosen on run R11's route. A build whose
   route loads another trunk by more than 10% names it and leaves it (run R12: clknet_5_21_0_core_clk,
